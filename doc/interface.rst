@@ -130,8 +130,8 @@ Bits         Field
 The request port is valid/ready. ``shd<n>_req_valid`` and ``shd<n>_req_data``
 come from flops, and once valid they hold until ``shd<n>_req_ready`` is high.
 A tile issues at most one request per cycle. It allocates the lowest free slot
-of its group table. The table has ``GROUP_ENTRIES + 3`` entries (83 at the
-chosen 80), so slots run from 0 to ``GROUP_ENTRIES + 2``.
+of its group table. The table has ``GROUP_ENTRIES + 3`` entries (81 at the
+chosen 78), so slots run from 0 to ``GROUP_ENTRIES + 2``.
 
 Returns
 -------
@@ -180,8 +180,10 @@ Tile-buffer reads
 A tile reads a block's tags with ``tbuf<n>_rd_valid`` and
 ``tbuf<n>_rd_addr``, both from flops. The tile buffer returns the 256 tag bits
 on ``tbuf<n>_rd_data`` in the next cycle, pixel ``p`` at ``[16p+15:16p]``, and
-holds nothing. A tile may read one block more than once: tags that arrive while
-its compare stage is held are dropped and read again.
+holds nothing. A tile may read one block more than once. It holds two blocks of
+tags, and tags that arrive while both are held and its compare stage is held
+are dropped and read again in the next cycle. While both stay held, the tile
+sends no new read.
 
 Latency and throughput
 ----------------------
@@ -199,11 +201,12 @@ The second of two colors for different blocks, accepted
 in one cycle                                               R+4
 ========================================================  ==========
 
-A tile issues one request per cycle for single-group blocks as long as each
-color returns within ``GROUP_ENTRIES`` cycles of its request. That is one block,
-or 16 pixels, per tile per cycle. A block with ``k`` groups takes ``k`` cycles
-in the issue stage, and the blocks behind it can lose up to two more cycles,
-because their tags are dropped and read again.
+A tile issues one request per cycle, for blocks of any number of groups, as
+long as the shader is ready, block commands are waiting and each color returns
+within ``GROUP_ENTRIES`` cycles of its request. A block with ``k`` groups takes
+``k`` cycles in the issue stage, and the next block's first request follows its
+last in the next cycle. With single-group blocks that is one block, or 16
+pixels, per tile per cycle.
 
 Clocks, modes and resets
 ------------------------

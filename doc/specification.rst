@@ -45,8 +45,9 @@ Stage  Unit                   Work
 F      ``vrs_block_fetch``    Sends the block address from a flop. The
                               command stays in the eight-entry FIFO until
                               its tags enter stage P.
-C      ``vrs_tag_capture``    Registers the 256 tag bits straight from the
-                              port, every cycle, with nothing in front.
+C      ``vrs_tag_capture``    Two tag entries of 256 bits, each loaded
+                              straight from the port through its own clock
+                              gate, with nothing in front of the flops.
 P      ``vrs_pair_compare``   120 16-bit equality compares, masked by the
                               coarse footprint of the block's rate.
 G      ``vrs_group_elect``    Leader flag and coverage mask of each pixel.
@@ -67,9 +68,47 @@ requirement's limits of six and five cycles.
 Stage I holds the pipeline while a block still has leaders to send, while no
 slot is free, or while its output buffer is full. The buffer has two entries,
 so the hold is decided from registered state and ``shd_req_ready`` only steers
-the buffer's pointers. While stage P is held, the capture register still loads
-every cycle. The tags that arrive then are dropped, the fetch unit rewinds to
-the oldest command that has not entered stage P, and the block is read again.
+the buffer's pointers.
+
+Tag entries
+~~~~~~~~~~~
+
+The fetch unit reads ahead of stage P, and the tile buffer can't hold read data,
+so the tags of a read must have somewhere to land two edges after the read is
+sent. Stage C therefore has two entries, used in turn. Each is a 256-bit
+register whose clock gate opens when tags for it are at the port, and stage P
+takes the older entry through a 2:1 select. The fetch unit keeps the entry
+count and pointers, all in flops, so the gate enables come from registered
+state and the stage P advance.
+
+=====================================  =====================================
+Event in a cycle                       Action
+=====================================  =====================================
+Tags at the port, an entry free or     The tags are written to the next
+freed by stage P in the same cycle     entry
+Tags at the port, both entries held    The tags are dropped. The block is
+and stage P held                       read again in the next cycle and the
+                                       younger read in flight is squashed
+Both entries held and stage P held     No new read is sent
+Stage P advances with an entry held    The older entry enters stage P and
+                                       its command leaves the FIFO
+=====================================  =====================================
+
+A hold of stage P is decided in the cycle that it happens, while a read lands
+two edges after it is sent. With one request per cycle and single-group blocks,
+one entry is held and two reads are in flight in every cycle, so a hold that
+lasts two cycles or more fills both entries and drops the tags of the next
+read. Both entries are then full when stage P moves again, and they cover the
+two cycles until the dropped block's second read lands. Stage P therefore
+never waits for tags behind a block of several groups, and the request port
+sends one request per cycle whenever a leader, a free slot and a ready shader
+are present. The reference model's issue-rate check runs this rule over blocks
+of 1 to 16 groups.
+
+The capture flops see only the port and their gated clock, so the tile-buffer
+input budget is unchanged. Each tag bit now drives two flops in the north band
+instead of one. The 2:1 select lies in stage P's compare path, which has room
+for it.
 
 Group table
 ~~~~~~~~~~~

@@ -239,6 +239,72 @@ def partition_failures(count):
     return failures
 
 
+# Tag path and issue rate
+
+def issue_rate(group_counts, tag_entries=2, window=(32, -32)):
+    """Requests per cycle of one tile with a shader that is always ready."""
+    blocks = len(group_counts)
+    entries = []
+    compare_block = None
+    leaders_left = 0
+    read_pointer = 0
+    read_at_port = None
+    data_at_port = None
+    issue_cycles = []
+    cycle = 0
+    while len(issue_cycles) < sum(group_counts):
+        # Issue one leader per cycle and advance when the last one goes
+        issued = leaders_left > 0
+        if issued:
+            issue_cycles.append(cycle)
+        group_advance = leaders_left <= 1
+        compare_advance = compare_block is None or group_advance
+
+        # Take the oldest tag entry into the compare stage
+        pop = compare_advance and len(entries) > 0
+        full = len(entries) == tag_entries
+        drop = data_at_port is not None and full and not pop
+        land = data_at_port is not None and not drop
+        read_next = read_pointer < blocks and not (full and not pop)
+
+        # Clock edge
+        if group_advance:
+            leaders_left = group_counts[compare_block] if compare_block is not None else 0
+        elif issued:
+            leaders_left -= 1
+        if compare_advance:
+            compare_block = entries[0] if pop else None
+        if pop:
+            entries.pop(0)
+        if land:
+            entries.append(data_at_port)
+        if drop:
+            # Read the dropped block again and squash the younger read
+            data_at_port = None
+            read_at_port = entries[-1] + 1
+            read_pointer = read_at_port + 1
+        else:
+            data_at_port = read_at_port
+            read_at_port = read_pointer if read_next else None
+            if read_next:
+                read_pointer += 1
+        cycle += 1
+    steady = issue_cycles[window[0]:window[1]]
+    return (len(steady) - 1) / (steady[-1] - steady[0])
+
+
+def issue_rate_failures():
+    rng = random.Random(SEED + 2)
+    failures = 0
+    for trial in range(20):
+        counts = [rng.randint(1, 16) if rng.random() < 0.5 else 1 for _ in range(300)]
+        rate = issue_rate(counts)
+        if rate < 0.99:
+            print(f"FAIL  issue rate {rate:.2f} with mixed group counts, trial {trial}")
+            failures += 1
+    return failures
+
+
 def show(value):
     if isinstance(value, int):
         return hex(value)
@@ -257,6 +323,10 @@ def check():
     count = 1000
     bad = partition_failures(count)
     print(f"{'ok   ' if bad == 0 else 'FAIL '} partition of {count} random blocks")
+    failures += bad
+
+    bad = issue_rate_failures()
+    print(f"{'ok   ' if bad == 0 else 'FAIL '} one request per cycle over blocks of 1 to 16 groups")
     failures += bad
 
     print(f"check: {failures} failures")

@@ -22,5 +22,30 @@ the 190,000 of the plan. 80 is the largest accepted value, so it is the value
 nearest 190,000. It keeps the tile at 4,431 flops, under the 4,800 that four
 chains of 1,200 can hold, and the four chains come to 1,108 flops each.
 
-The shortfall is left as it is. The plan's estimate was made before any
-synthesis, and cells are not added to reach a size.
+The plan's estimate was made before any synthesis, and cells are not added to
+reach a size.
+
+Second tag entry
+----------------
+
+The tag path's second entry (see the specification, section Tag entries) adds
+256 scan flops, two clock gates and a 256-bit select to the tile. The outline
+became a goal at the same time, at most 5,600 um2 of die, and the die is a
+square sized for 54% utilization of the synthesized cells with every flop
+counted as its scan twin, in whole rows of 0.27 um, plus 1.08 um of margin on
+each side. At 80 entries the die came out over the goal, so the table pays for
+the entry. Each value below was synthesized and sized by the floorplan's rule
+(runs tile-tag-80 to tile-tag-76).
+
+=========  =========  =========  ==============  ==========  ============
+Entries    Synthesis  Registers  Scan cell area  Die side    Die area
+=========  =========  =========  ==============  ==========  ============
+80         14,803     4,690      2,877.4 um2     75.06 um    5,634 um2
+78         14,578     4,636      2,844.8 um2     74.79 um    5,594 um2
+77         14,784     4,609      2,824.7 um2     74.52 um    5,553 um2
+76         14,707     4,582      2,811.6 um2     74.25 um    5,513 um2
+=========  =========  =========  ==============  ==========  ============
+
+78 is the largest value inside the goal and is the one used. Its 4,636 flops
+give four chains of 1,159, under the limit of 1,200.
+
