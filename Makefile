@@ -26,6 +26,7 @@ all: vrs_tile
 ifneq ($(wildcard flow/top/rules.mk),)
 include flow/top/rules.mk
 endif
+include flow/views.mk
 
 # Resolver tile
 
@@ -182,4 +183,5 @@ ci-early: vrs_tile-place vrs_tile-views huchen_vrs-synth
 signoff:
 	$(MAKE) vrs_tile vrs_tile-route vrs_tile-eco vrs_tile-views vrs_tile-finish vrs_tile-signoff
 	$(MAKE) huchen_vrs huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff
+	$(MAKE) views
 	$(MAKE) own-checks
