@@ -76,9 +76,144 @@ Step                Check
 ``own-cell-mix``    SLVT share and hold-buffer area of each level
 ``own-ir``          The tile's and the top's drops against 0.6% and 1.8%
                     for both workloads
-``own-flat``        Setup and hold across both levels in every mode at SS
-                    and FF, and port-register arrivals against the mean
+``own-flat``        Parasitics on every loaded net, setup and hold across
+                    both levels in every mode at SS and FF, and
+                    port-register arrivals against the mean
 ==================  =======================================================
 
 ``make own-scan-mutant`` runs the shift check on a copy of the netlist whose
 phase counter keeps counting in capture, which must fail.
+
+Each step reads its inputs from make variables of ``scripts/own.mk``
+(``OWN_TILE_DEF``, ``OWN_TOP_SPEF``, ``OWN_TOP_SYNTH``, ``OWN_SIGNOFF`` and the
+like), so you can run it on a copy, for example
+``make own-chains OWN_TILE_DEF=build/own/faults/unchained.def``.
+
+Faults for the own checks
+-------------------------
+
+Every own check, the two floorplan checks included, has been seen to fail on
+a bad input. The sign-off command plants each bad input as a ``[[fault]]``
+entry of ``signoff/huchen_vrs.toml`` or, for the tile floorplan check,
+``signoff/vrs_tile.toml``. The entry's build step damages a built file in a
+copy of the project with a script from ``tests/cases/faults/``, and its
+command runs the check's make target, which must pass on the clean copy and
+print the given line on the damaged one. The failure lines below were printed
+on the layouts of commit ``c32920a``, before the tag path changed, so their
+counts are those of that tile. You run them with these commands:
+
+.. code-block:: sh
+
+   signoff run signoff/huchen_vrs.toml --only faults -j 4 --out build/faults_top
+   signoff run signoff/vrs_tile.toml --only faults -j 4 --out build/faults_tile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 34
+
+   * - Check
+     - Bad input
+     - Fault entry
+     - Failure line
+   * - ``own-chains``
+     - Tile DEF in which ``u_writeback.tbuf_wr_data[137]`` is left out of
+       chain 1, its scan input tied to its data net
+     - ``chain_flop_left_out``
+     - ``FAIL tile:coverage: 4430 of 4431 flops on a chain, 0 exempt,
+       1 missing``
+   * - ``own-cell-mix``
+     - Tile DEF with 6,080 RVT and LVT cells swapped to SLVT
+     - ``slvt_share_crossed``
+     - ``FAIL tile:slvt: 6478 of 17994 cells SLVT, 36.0%, at most 35%``
+   * - ``own-ir``
+     - Tile report whose static drop is raised from 0.437% to 0.61%, in the
+       run's figures and in the ir check's, or in the ir check's alone
+     - ``tile_drop_raised``, ``tile_drop_raised_in_ir_check``
+     - ``IR split check: 1 failed``, on the tile's row (0.610% against
+       0.6%)
+   * - ``own-flat``
+     - Top SPEF in which the resistance and capacitance of net ``_00002_``
+       (``u_axi_regs.s_axi_rdata[1]`` to its output inverter) are 1,000 times
+       larger
+     - ``slow_top_net``
+     - ``FAIL flat:func:SS:setup: worst setup slack -17988.2 ps``
+   * - ``own-flat``
+     - Top SPEF with every second net left out
+     - ``top_spef_half_missing``
+     - ``FAIL flat:func:parasitics: 9318 loaded nets without parasitics``
+   * - ``own-reset``
+     - Synthesized top netlist whose ``s_axi_bvalid`` flop holds its start
+       value through reset
+     - ``bvalid_unreset``
+     - ``FAIL reset:netlist: 210 unknown control outputs, simulator exit 1``
+   * - ``own-scan``
+     - Finding R-12 below
+     - ``review_r12_phase_runs_in_capture``
+     - ``Scan shift check: 17 chain unloads failed``
+   * - ``vrs_tile-check``
+     - Placed tile DEF with the pin of ``tbuf_wr_en[3]`` moved from the north
+       edge to the south edge
+     - ``tile_pin_moved``
+     - ``FAIL pins:sides: 1 off target: {tbuf_wr_en[3] (south M5 at 0.25)}``
+   * - ``huchen_vrs-check``
+     - Placed top DEF with ``u_tile5`` moved 10 um east
+     - ``top_tile_moved``
+     - ``FAIL tiles:array: tiles 0 to 3 north and 4 to 7 south, in columns
+       west to east``
+
+The floorplan checks run as ``make -B -o build/vrs_tile/place.odb
+vrs_tile-check`` (and the same for ``huchen_vrs``), so that the check is
+redone on the DEF as it stands while make leaves the placement alone. The
+flat timing entries run the functional mode only (``OWN_MODES=func``).
+
+Two findings of the design review are planted as patches on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Finding
+     - Patch
+     - Fault entry
+     - Failure line
+   * - R-1
+     - ``return_ready_stuck.patch`` lets the return queue drain only while
+       ``shd_ret_ready`` is high, so a ready that falls for a pair of colors
+       is never raised again and the tile deadlocks
+     - ``review_r1_return_ready_stuck`` (release), bench run
+       ``+test=pairs``
+     - ``ERROR cycle 3080: traffic did not complete within 3000 cycles``
+   * - R-12
+     - ``phase_runs_in_capture.patch`` holds the shift phase counter only
+       while ``test_mode`` is low, so it runs on in capture
+     - ``review_r12_phase_runs_in_capture_bench`` (release), bench run
+       ``+test=shift_power``
+     - ``Assertion failed in huchen_vrs_tb.dut.u_clock_ctrl.phase_parked``
+   * - R-12
+     - The same patch, and the same change made in the final top netlist by
+       ``scripts/scan_mutant.py`` in place of synthesis and layout
+     - ``review_r12_phase_runs_in_capture``, ``make own-scan``
+     - ``Scan shift check: 17 chain unloads failed``
+
+The entries marked as release take about two minutes each, because the bench
+is built for them, and are planted only by a release run
+(``signoff run signoff/huchen_vrs.toml --release``), which runs every check. They were tried with ``--only faults`` on a copy of
+``signoff/huchen_vrs.toml`` that holds them without the release flag, and
+both were caught. A whole release run was not made.
+
+The other entries passed with the two commands above (``PASS faults 9 of 9
+items passed`` for the top, ``1 of 1`` for the tile). Before they became
+entries, every bad input was also run by hand, on a damaged copy under
+``build/own/faults/`` given to the make target through the variables of
+``scripts/own.mk`` (``OWN_TILE_DEF``, ``OWN_SIGNOFF``, ``OWN_TOP_SPEF``,
+``OWN_TILE_SPEF``, ``OWN_TOP_SYNTH``, ``OWN_TOP_NETLIST``), and for the
+floorplan checks through their scripts with ``CHECK_DEF`` set to the copy.
+R-1 was also run by hand in the simulator on the RTL, where ``+test=pairs``
+and ``+test=workload`` failed.
+
+Two checks had to be mended to fail on such inputs. The IR split check read
+the sign-off report's ``ir_drop_pct`` figure only at the run level and
+skipped the ir check's own copy, which the report stores as a record with a
+value, so a drop raised there alone passed. The flat timing check passed a top SPEF with half of its
+nets left out, since the timer only warns about a net without parasitics. It
+now fails when any net with a load lacks them (``flat:<mode>:parasitics``).

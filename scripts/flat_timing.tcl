@@ -52,6 +52,35 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] [dict get $inputs tile_spef]
 }
 
+# Check that every driver of a loaded net has its parasitics
+# The timer only warns about a net that the SPEF leaves out and times it as
+# a bare pin, so a cut or partial SPEF would pass without this.
+sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set listed 0
+set bare {}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} continue
+  incr listed
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    puts "FAIL flat:$mode: unparsed line of the annotation report: $name"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    lappend bare $name
+  }
+}
+verdict flat:$mode:parasitics [expr {![llength $bare]}] \
+  "[llength $bare] loaded nets without parasitics[expr {[llength $bare] ? " ([lrange $bare 0 3])" : ""}], $listed unannotated drivers in all"
+
 # Read the mode's constraints behind the built trees
 read_sdc [dict get $inputs sdc]
 set_propagated_clock [all_clocks]

@@ -25,7 +25,7 @@ def drop(path):
     ir = report.get("checks", {}).get("ir", {})
     for key, value in ir.get("figures", {}).items():
         if key.startswith(FIGURE):
-            found[f"ir.{key}"] = value
+            found[f"ir.{key}"] = value.get("value") if isinstance(value, dict) else value
     numbers = {key: value for key, value in found.items() if isinstance(value, (int, float))}
     if not numbers:
         status = ir.get("status", "not run")

@@ -7,6 +7,8 @@ OWN_TILE := build/vrs_tile
 OWN_TOP := build/huchen_vrs
 OWN_TILE_NETLIST ?= $(OWN_TILE)/final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP)/final.v
+OWN_TILE_SYNTH ?= $(OWN_TILE)/synth.v
+OWN_TOP_SYNTH ?= $(OWN_TOP)/synth.v
 OWN_TILE_DEF ?= $(OWN_TILE)/final.def
 OWN_TOP_DEF ?= $(OWN_TOP)/final.def
 OWN_TILE_SPEF ?= $(OWN_TILE)/final.spef
@@ -47,7 +49,7 @@ own-scan-mutant:
 # Control outputs after a minimum reset from an unknown state, RTL and synthesized netlist
 own-reset:
 	mkdir -p $(OWN)/reset
-	python3 scripts/reset_x_check.py --design design.json --netlist $(OWN_TOP)/synth.v --tile $(OWN_TILE)/synth.v \
+	python3 scripts/reset_x_check.py --design design.json --netlist $(OWN_TOP_SYNTH) --tile $(OWN_TILE_SYNTH) \
 	  --out $(OWN)/reset --simulate '$(simulate_rtl)' --gate-simulate '$(simulate_gates)' 2>&1 | tee $(OWN)/reset.log
 
 # Chain count, lengths, balance and coverage of both levels
@@ -85,3 +87,18 @@ own-estimate-spef:
 	env ESTIMATE_DEF=$(OWN_TOP)/cts.def ESTIMATE_SPEF=$(OWN)/spef/huchen_vrs.spef \
 	  ESTIMATE_LEF=$(OWN_TILE_LEF) ESTIMATE_LIB=$(OWN_TILE)/vrs_tile_SS.lib \
 	  $(call timer,scripts/estimate_spef.tcl) > $(OWN)/spef/huchen_vrs.log 2>&1
+
+# Ten worst setup and hold endpoints of each level, mode and corner, one
+# corner a session, and their table for the run record
+OWN_PATHS_RECORD ?= runs/worst_paths.rst
+own-paths:
+	mkdir -p $(OWN)/paths; \
+	for mode in $(OWN_MODES); do for corner in SS FF; do \
+	  env PATHS_LEVEL=vrs_tile PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_NETLIST=$(OWN_TILE_NETLIST) \
+	    PATHS_SPEF=$(OWN_TILE)/vrs_tile_$$corner.spef \
+	    $(call timer,scripts/worst_paths.tcl) > $(OWN)/paths/vrs_tile_$${mode}_$$corner.log 2>&1; \
+	  env PATHS_LEVEL=huchen_vrs PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_NETLIST=$(OWN_TOP_NETLIST) \
+	    PATHS_SPEF=$(OWN_TOP_SPEF) PATHS_TILE_LIB=$(OWN_TILE)/vrs_tile_$$corner.lib \
+	    $(call timer,scripts/worst_paths.tcl) > $(OWN)/paths/huchen_vrs_$${mode}_$$corner.log 2>&1; \
+	done; done
+	python3 scripts/paths_table.py --logs $(OWN)/paths --commit "$$(git rev-parse --short HEAD)" -o $(OWN_PATHS_RECORD)

@@ -211,3 +211,80 @@ VSS = [
   ["M9", 297.200, 150.000],
   ["M9", 290.400, 150.000],
 ]
+
+# Faults for the own checks and design review findings
+[[fault]]
+name = "chain_flop_left_out"
+build = "python3 tests/cases/faults/unchain_flop.py build/vrs_tile/final.def build/vrs_tile/final.def --chain 1 --position 500"
+command = "make own-chains"
+says = "FAIL tile:coverage"
+needs = ["build/vrs_tile/final.def", "build/huchen_vrs/final.def"]
+
+[[fault]]
+name = "slvt_share_crossed"
+build = "python3 tests/cases/faults/swap_slvt.py build/vrs_tile/final.def build/vrs_tile/final.def --share 36"
+command = "make own-cell-mix"
+says = "FAIL tile:slvt"
+needs = ["build/vrs_tile/final.def", "build/huchen_vrs/final.def"]
+
+[[fault]]
+name = "tile_drop_raised"
+build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61"
+command = "make own-ir"
+says = "IR split check: 1 failed"
+needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json", "build/signoff/vrs_tile_shift/report.json", "build/signoff/huchen_vrs_shift/report.json"]
+
+[[fault]]
+name = "tile_drop_raised_in_ir_check"
+build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61 --where check"
+command = "make own-ir"
+says = "IR split check: 1 failed"
+needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json", "build/signoff/vrs_tile_shift/report.json", "build/signoff/huchen_vrs_shift/report.json"]
+
+[[fault]]
+name = "slow_top_net"
+build = "python3 tests/cases/faults/slow_spef_net.py build/huchen_vrs/route.spef build/huchen_vrs/route.spef --net _00002_ --factor 1000"
+command = "make own-flat OWN_MODES=func"
+says = "FAIL flat:func:SS:setup"
+needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/route.spef", "build/vrs_tile/final.spef"]
+
+[[fault]]
+name = "top_spef_half_missing"
+build = "python3 tests/cases/faults/drop_spef_nets.py build/huchen_vrs/route.spef build/huchen_vrs/route.spef --every 2"
+command = "make own-flat OWN_MODES=func"
+says = "FAIL flat:func:parasitics"
+needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/route.spef", "build/vrs_tile/final.spef"]
+
+[[fault]]
+name = "bvalid_unreset"
+build = "python3 tests/cases/faults/unreset_flop.py build/huchen_vrs/synth.v build/huchen_vrs/synth.v"
+command = "make own-reset"
+says = "FAIL reset:netlist"
+needs = ["build/huchen_vrs/synth.v", "build/vrs_tile/synth.v"]
+
+[[fault]]
+name = "top_tile_moved"
+build = "python3 tests/cases/faults/move_in_def.py build/huchen_vrs/place.def build/huchen_vrs/place.def --component u_tile5 --by 10 0"
+command = "make -B -o build/huchen_vrs/place.odb huchen_vrs-check"
+says = "FAIL tiles:array"
+needs = ["build/huchen_vrs/place.def", "build/vrs_tile/vrs_tile.lef"]
+
+[[fault]]
+name = "review_r12_phase_runs_in_capture"
+patch = "tests/cases/faults/phase_runs_in_capture.patch"
+build = "python3 scripts/scan_mutant.py build/huchen_vrs/final.v build/huchen_vrs/final.v"
+command = "make own-scan"
+says = "chain unloads failed"
+needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v"]
+
+[[fault]]
+name = "review_r1_return_ready_stuck"
+patch = "tests/cases/faults/return_ready_stuck.patch"
+fails = "bench:run/test=pairs"
+release = true
+
+[[fault]]
+name = "review_r12_phase_runs_in_capture_bench"
+patch = "tests/cases/faults/phase_runs_in_capture.patch"
+fails = "bench:run/test=shift_power"
+release = true

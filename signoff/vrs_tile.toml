@@ -64,3 +64,11 @@ output_pct = [0, 40]
 name = ["clk", "tbuf*", "shd*", "blk_*", "evt_*", "rst_n", "scan_*", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Faults for the own checks
+[[fault]]
+name = "tile_pin_moved"
+build = "python3 tests/cases/faults/move_in_def.py build/vrs_tile/place.def build/vrs_tile/place.def --pin 'tbuf_wr_en[3]' --by 0 -73.14"
+command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
+says = "FAIL pins:sides"
+needs = ["build/vrs_tile/place.def"]
