@@ -3,7 +3,9 @@
 source flow/lib/kit.tcl
 
 set mode $::env(FLAT_MODE)
-set corners {SS FF}
+# One corner a session, since with both loaded a gated clock's latency at FF
+# takes the SS delays up to its gate and hides hold misses
+set corners [list $::env(FLAT_CORNER)]
 set skew_limit 30
 set untimed_ports [expr {[info exists ::env(FLAT_UNTIMED_PORTS)] ? $::env(FLAT_UNTIMED_PORTS) : "clk rst_n axi_rst_n test_mode scan_en"}]
 set inputs [list \
@@ -28,9 +30,9 @@ foreach {name path} $inputs {
     exit 1
   }
 }
-puts "Flat timing, $mode mode: [join [dict values $inputs] {, }]"
+puts "Flat timing, $mode mode at [join $corners]: [join [dict values $inputs] {, }]"
 
-# Read both netlists at both corners
+# Read both netlists at the corner
 define_corners {*}$corners
 foreach corner $corners {
   foreach file [kit_liberty $corner] {
@@ -152,8 +154,8 @@ foreach corner $corners {
 }
 
 if {$failures} {
-  puts "Flat timing, $mode mode: $failures failed"
+  puts "Flat timing, $mode mode at [join $corners]: $failures failed"
   exit 1
 }
-puts "Flat timing, $mode mode: all passed"
+puts "Flat timing, $mode mode at [join $corners]: all passed"
 exit 0

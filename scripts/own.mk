@@ -12,7 +12,7 @@ OWN_TOP_SYNTH ?= $(OWN_TOP)/synth.v
 OWN_TILE_DEF ?= $(OWN_TILE)/final.def
 OWN_TOP_DEF ?= $(OWN_TOP)/final.def
 OWN_TILE_SPEF ?= $(OWN_TILE)/final.spef
-OWN_TOP_SPEF ?= $(OWN_TOP)/route.spef
+OWN_TOP_SPEF ?= $(OWN_TOP)/final.spef
 OWN_TILE_LEF ?= $(OWN_TILE)/vrs_tile.lef
 OWN_SIGNOFF ?= build/signoff
 OWN_MODES ?= func capture shift
@@ -71,13 +71,14 @@ own-ir:
 # Setup, hold and port register arrivals across both levels in every mode
 own-flat:
 	mkdir -p $(OWN)/flat; failed=0; \
-	for mode in $(OWN_MODES); do \
-	  env FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	for mode in $(OWN_MODES); do for corner in SS FF; do \
+	  log=$(OWN)/flat/$${mode}_$$corner.log; \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	    FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_TILE_SPEF=$(OWN_TILE_SPEF) \
-	    $(call timer,scripts/flat_timing.tcl) > $(OWN)/flat/$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|Flat timing)' $(OWN)/flat/$$mode.log || { echo "FAIL flat:$$mode: no result, see $(OWN)/flat/$$mode.log"; failed=1; }; \
-	  grep -E '^Error' $(OWN)/flat/$$mode.log && failed=1; \
-	done; exit $$failed
+	    $(call timer,scripts/flat_timing.tcl) > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|Flat timing)' $$log || { echo "FAIL flat:$$mode:$$corner: no result, see $$log"; failed=1; }; \
+	  grep -E '^Error' $$log && failed=1; \
+	done; done; exit $$failed
 
 # Placed parasitics of both levels, for trials before the final extraction
 own-estimate-spef:

@@ -243,17 +243,17 @@ needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.
 
 [[fault]]
 name = "slow_top_net"
-build = "python3 tests/cases/faults/slow_spef_net.py build/huchen_vrs/route.spef build/huchen_vrs/route.spef --net _00002_ --factor 1000"
+build = "python3 tests/cases/faults/slow_spef_net.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --net _00002_ --factor 1000"
 command = "make own-flat OWN_MODES=func"
 says = "FAIL flat:func:SS:setup"
-needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/route.spef", "build/vrs_tile/final.spef"]
+needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/final.spef", "build/vrs_tile/final.spef"]
 
 [[fault]]
 name = "top_spef_half_missing"
-build = "python3 tests/cases/faults/drop_spef_nets.py build/huchen_vrs/route.spef build/huchen_vrs/route.spef --every 2"
+build = "python3 tests/cases/faults/drop_spef_nets.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --every 2"
 command = "make own-flat OWN_MODES=func"
 says = "FAIL flat:func:parasitics"
-needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/route.spef", "build/vrs_tile/final.spef"]
+needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/final.spef", "build/vrs_tile/final.spef"]
 
 [[fault]]
 name = "bvalid_unreset"

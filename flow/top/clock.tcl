@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold at both corners, on placed wires behind the tree.
 # Setup repair leaves the tree as built, which keeps the tiles balanced.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 set_dont_use $hold_cells

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Open the routing only where the routed timing or a file of edits asks for it
 set edits [info exists ::env(ECO_EDITS)]
 set worst_hold [tcl::mathfunc::min {*}[lmap line [hold_summary Routed] { lindex $line end-1 }]]
-set repair [expr {$worst_hold < 0 || [sta::worst_slack -max] < 0}]
+set repair [expr {$worst_hold < 0 || [sta::worst_slack -max] < $setup_margin}]
 if {$edits || $repair} {
   remove_fillers
   global_route -start_incremental
@@ -42,7 +42,7 @@ if {$edits || $repair} {
     source $::env(ECO_EDITS)
   }
   if {$repair} {
-    repair_timing -setup -skip_last_gasp -few_cells -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -few_cells -skip_buffer_removal
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -warn_on_max_buffer_count
     set_dont_use $hold_cells

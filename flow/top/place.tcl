@@ -69,9 +69,10 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 
-# Repair setup on placed wires with ideal clocks
+# Repair setup on placed wires with ideal clocks. Buffer removal is left out,
+# since it also takes away port buffers and leaves ports straight on logic.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,7 +19,7 @@ global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -few_cells -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -few_cells -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 set_dont_use $hold_cells

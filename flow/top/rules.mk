@@ -57,6 +57,10 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stream.inputs
 	python3 flow/top/stream.py --def $(TOP)/final.def --tile $(TOP_TILE) -o $(TOP)/final.new.gds 2>&1 | tee $(TOP)/stream.log
 	mv $(TOP)/final.new.gds $@
 
+# Parasitics of the final stage, for the own checks
+$(TOP)/final.spef: $(TOP)/final.odb flow/views/extract.tcl
+	env FLOW=top CORNER=SS SPEF=$@ $(call layout,flow/views/extract.tcl) 2>&1 | tee $(TOP)/final_extract.log
+
 # Reports, one for each stage and mode
 $(TOP)/place_%.rpt: $(TOP)/place.odb $(TOP)/report.inputs
 	env STAGE=place MODE=$* $(call layout,flow/top/report.tcl) 2>&1 | tee $(TOP)/place_$*.log
@@ -100,7 +104,7 @@ huchen_vrs-bumps: $(TOP)/power_sources.toml
 huchen_vrs-image: $(TOP)/place.png
 huchen_vrs-route: $(TOP)/route.odb
 huchen_vrs-eco: $(TOP)/final.odb
-huchen_vrs-finish: $(TOP)/final.gds $(TOP)/final.png
+huchen_vrs-finish: $(TOP)/final.gds $(TOP)/final.png $(TOP)/final.spef
 
 clean-huchen_vrs:
 	rm -rf $(TOP)

@@ -104,8 +104,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_wire_layer M5
 set clock_skew 30
 
-# Repair behind the tree: hold margin and the cap on hold buffers, a share of
-# the top's cells
+# Repair behind the tree: setup and hold margins and the cap on hold buffers,
+# a share of the top's cells. The setup margin covers the spread between the
+# flow's parasitics and the sign-off's extraction on the counters' carry paths.
+set setup_margin 15
 set hold_margin 5
 set hold_buffer_percent 8
 
