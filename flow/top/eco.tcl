@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Open the routing only where the routed timing or a file of edits asks for it
 set edits [info exists ::env(ECO_EDITS)]
 set worst_hold [tcl::mathfunc::min {*}[lmap line [hold_summary Routed] { lindex $line end-1 }]]
-set repair [expr {$worst_hold < 0 || [sta::worst_slack -max] < $setup_margin}]
+set repair [expr {$worst_hold < $eco_hold_margin || [sta::worst_slack -max] < $setup_margin}]
 if {$edits || $repair} {
   remove_fillers
   global_route -start_incremental

@@ -106,15 +106,17 @@ set clock_skew 30
 
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
 # a share of the top's cells. The setup margin covers the spread between the
-# flow's parasitics and the sign-off's extraction on the counters' carry paths.
-set setup_margin 15
-set hold_margin 5
+# flow's parasitics and the sign-off's extraction (about 15 ps on the
+# counters' carry paths), and flat timing, whose mean clock arrival over the
+# tiles' registers too lies about 20 ps before the top's own, so the long
+# port nets from the tiles to the west and east edges lose that much there.
+# For the same reason the top's input ports lose about 10 ps of hold at FF
+# in flat timing, which the hold margins cover at every stage.
+set setup_margin 35
+set hold_margin 10
 set hold_buffer_percent 8
-
-# Hold margins on the global routes and in the ECO round, whose wires are
-# near the sign-off's
-set route_hold_margin 1
-set eco_hold_margin 1
+set route_hold_margin 10
+set eco_hold_margin 10
 
 # Free the delay cells for hold repair alone, since the top's rows are far
 # from full
