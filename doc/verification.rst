@@ -95,7 +95,10 @@ Faults for the own checks
 Every own check, the two floorplan checks included, has been seen to fail on
 a bad input. The sign-off command plants each bad input as a ``[[fault]]``
 entry of ``signoff/huchen_vrs.toml`` or, for the tile floorplan check,
-``signoff/vrs_tile.toml``. The entry's build step damages a built file in a
+``signoff/vrs_tile.toml``. The IR split's entries stand in the top's
+shift-power configuration, whose run ``make signoff`` makes after the top's
+own, because a run empties the folder of its report first and the split
+reads the top's functional report. The entry's build step damages a built file in a
 copy of the project with a script from ``tests/cases/faults/``, and its
 command runs the check's make target, which must pass on the clean copy and
 print the given line on the damaged one. The failure lines below were printed
@@ -106,6 +109,7 @@ counts are those of that tile. You run them with these commands:
 
    signoff run signoff/huchen_vrs.toml --only faults -j 4 --out build/faults_top
    signoff run signoff/vrs_tile.toml --only faults -j 4 --out build/faults_tile
+   signoff run signoff/huchen_vrs_shift.toml --only faults -j 4 --out build/faults_shift
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ own-cell-mix:
 # Static drop of the functional and shift runs against each level's share
 own-ir:
 	mkdir -p $(OWN)
-	python3 scripts/ir_split.py --reports $(OWN_SIGNOFF) 2>&1 | tee $(OWN)/ir.log
+	python3 scripts/ir_split.py --reports $(OWN_SIGNOFF) $(if $(OWN_IR_MODES),--modes $(OWN_IR_MODES)) 2>&1 | tee $(OWN)/ir.log
 
 # Setup, hold and port register arrivals across both levels in every mode
 own-flat:

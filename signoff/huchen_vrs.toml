@@ -228,20 +228,6 @@ says = "FAIL tile:slvt"
 needs = ["build/vrs_tile/final.def", "build/huchen_vrs/final.def"]
 
 [[fault]]
-name = "tile_drop_raised"
-build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61"
-command = "make own-ir"
-says = "IR split check: 1 failed"
-needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json", "build/signoff/vrs_tile_shift/report.json", "build/signoff/huchen_vrs_shift/report.json"]
-
-[[fault]]
-name = "tile_drop_raised_in_ir_check"
-build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61 --where check"
-command = "make own-ir"
-says = "IR split check: 1 failed"
-needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json", "build/signoff/vrs_tile_shift/report.json", "build/signoff/huchen_vrs_shift/report.json"]
-
-[[fault]]
 name = "slow_top_net"
 build = "python3 tests/cases/faults/slow_spef_net.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --net _00002_ --factor 1000"
 command = "make own-flat OWN_MODES=func"

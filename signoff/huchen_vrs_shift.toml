@@ -213,3 +213,19 @@ VSS = [
   ["M9", 297.200, 150.000],
   ["M9", 290.400, 150.000],
 ]
+
+# Faults for the IR split, planted in this run because the top's own run
+# empties the folder of its report first
+[[fault]]
+name = "tile_drop_raised"
+build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61"
+command = "make own-ir OWN_IR_MODES=func:vrs_tile:huchen_vrs"
+says = "IR split check: 1 failed"
+needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json"]
+
+[[fault]]
+name = "tile_drop_raised_in_ir_check"
+build = "python3 tests/cases/faults/raise_ir_drop.py build/signoff/vrs_tile/report.json build/signoff/vrs_tile/report.json --drop 0.61 --where check"
+command = "make own-ir OWN_IR_MODES=func:vrs_tile:huchen_vrs"
+says = "IR split check: 1 failed"
+needs = ["build/signoff/vrs_tile/report.json", "build/signoff/huchen_vrs/report.json"]

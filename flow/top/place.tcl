@@ -73,6 +73,18 @@ detailed_placement
 # since it also takes away port buffers and leaves ports straight on logic.
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
+
+# Buffer again each input that the rebuilt logic cones left straight on logic
+set bare_inputs 0
+foreach port [get_ports -filter "direction == input && name != clk"] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net]
+  incr bare_inputs
+}
+puts "Place: $bare_inputs inputs buffered again after repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

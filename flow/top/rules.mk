@@ -87,7 +87,7 @@ $(TOP)/final.png: $(TOP)/final.odb flow/top/image.tcl
 # builds nothing, so it runs on every call
 huchen_vrs-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/huchen_vrs.toml -j $(THREADS) --out build/signoff/huchen_vrs
-	signoff run signoff/huchen_vrs_shift.toml --only power,ir -j $(THREADS) --out build/signoff/huchen_vrs_shift
+	signoff run signoff/huchen_vrs_shift.toml --only power,ir,faults -j $(THREADS) --out build/signoff/huchen_vrs_shift
 
 .PHONY: huchen_vrs huchen_vrs-synth huchen_vrs-floorplan huchen_vrs-place huchen_vrs-cts
 .PHONY: huchen_vrs-report huchen_vrs-check huchen_vrs-bumps huchen_vrs-image clean-huchen_vrs
