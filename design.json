@@ -60,7 +60,8 @@
       "+test=reset_both",
       "+test=registers",
       "+test=cases",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=mixed"
     ],
     "timescale": "1ns/1ps"
   },

@@ -54,7 +54,8 @@
       "+test=reset_both",
       "+test=registers",
       "+test=cases",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=mixed"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

@@ -7,7 +7,10 @@ the plan was changed before the RTL was written. The last column names the
 testbench run (``+test=...`` of ``tb/huchen_vrs_tb.sv``), assertion or flow
 check that covers the finding. Findings R-1 to R-9 come from the first round,
 R-10 from the block-credit budget worked while writing the specification, and
-R-11 and R-12 from a second reading of the plan.
+R-11 and R-12 from a second reading of the plan. The tag path was changed after
+the first layout because of R-14, and R-25 to R-31 come from a review of the
+changed specification by a reviewer who had only the requirements and that
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +40,10 @@ R-11 and R-12 from a second reading of the plan.
        block is lost and 16 pixels are never written. Reserving room before
        each read caps the tile at 102 pixels per cycle.
      - High
-     - The capture register loads every cycle with nothing in front. A command
-       leaves the tile's FIFO only when its tags enter the compare stage. Tags
-       that arrive while that stage is held are dropped and read again.
+     - A command leaves the tile's FIFO only when its tags enter the compare
+       stage. The capture stage now has two entries, each loaded from the
+       port through its own clock gate (R-14), and tags that arrive while both
+       entries and the compare stage are held are dropped and read again.
      - ``+test=random +seed=1`` and ``+seed=2`` (multi-group blocks, random
        ``shd_req_ready``, every pixel written exactly once)
    * - R-3
@@ -178,13 +182,20 @@ numbering continues from the table above.
        ``at_mean_arrival``)
    * - R-14
      - A stream of two-group blocks reaches 0.8 requests per cycle, because
-       each hold of stage P drops tags that arrive and costs a re-read.
-     - Medium
-     - The interface states one request per cycle for single-group blocks,
-       and up to two lost cycles behind a multi-group block. The requirement
-       asks for single-group blocks.
-     - ``+test=workload`` (128 pixels per cycle); ``+test=random`` (block
-       spacing within ``k`` to ``k+2``)
+       each hold of stage P drops tags that arrive and costs a re-read. At
+       2x2 and 1x1 rates every block has four or more groups, so the request
+       port idles in a large share of cycles at the most used rates.
+     - High
+     - The first fix read the requirement as single-group blocks only, which
+       eased it. The capture stage now has two tag entries, each loaded
+       straight from the port through its own clock gate, and tags are
+       dropped only while both entries and stage P are held. Both entries
+       then cover the re-read, so a tile sends one request per cycle behind
+       blocks of any group count. ``GROUP_ENTRIES`` went from 80 to 78 to
+       keep the tile inside its die-area goal.
+     - ``+test=mixed`` (requests per cycle of each tile, at least 0.99, with
+       blocks of 1 to 16 groups at every rate; 0.94 on the frozen RTL);
+       the reference model's issue-rate check; ``+test=workload``
    * - R-15
      - The core reset reaches the top's logic three edges and the tiles five
        edges after ``rst_n`` falls, so ports still accept transfers then.
@@ -258,3 +269,63 @@ numbering continues from the table above.
      - Chain 32 starts with those registers, latest group first, and its input
        is timed against group 3's clock.
      - Shift simulation of all 36 chains
+   * - R-25
+     - The tags of a read squashed by a drop arrive while both entries are
+       still held. Counted as tags at the port, they cause a second drop and
+       a re-read of the wrong block, and every later block is compared under
+       the previous block's command.
+     - Medium
+     - The specification states that a squashed read's tags are ignored: no
+       write, no drop and no re-read.
+     - ``+test=mixed`` and ``+test=random`` (every pixel written exactly once
+       with its own color, drops in most multi-group holds)
+   * - R-26
+     - The rule that no new read is sent while both entries and stage P are
+       held also stops the re-read after a drop. The dropped block then
+       lands late and stage P waits, giving 0.89 requests per cycle for a
+       2, 1, 1 pattern.
+     - Medium
+     - The read after a drop always goes out, whatever the hold, in both the
+       specification and the interface.
+     - ``+test=mixed`` (requests per cycle at least 0.99)
+   * - R-27
+     - With read-ahead, a block's tags can wait in an entry behind a block in
+       stage P, so the time from its tags to its first request reaches seven
+       cycles although nothing holds it.
+     - Medium
+     - The latency limit is defined with the compare, elect and issue stages
+       empty as the tags arrive, which is the requirement's case without
+       contention. Behind another block, the first request follows that
+       block's last request in the next cycle.
+     - ``+test=workload`` (``tag_to_request_cycles`` of 4 on an idle tile);
+       ``+test=mixed`` (back-to-back requests)
+   * - R-28
+     - The rule that every flop has a synchronous reset conflicts with the
+       entries' gated clocks and nothing in front of their flops.
+     - Medium
+     - The entries' data flops have no reset, as the tile's other data
+       registers. The entry count, pointers and read flags are reset, so
+       tags in flight when a reset starts are ignored.
+     - ``+test=reset_core`` (resets in mid-traffic, first access after reset)
+   * - R-29
+     - The specification planned 64 entries and the interface named 80, and
+       at 80 the tile's flops come near the 4,800 that four chains hold.
+     - Medium
+     - One value, 78, stands in the interface and in the group-table record,
+       with 4,636 flops in four chains of 1,159.
+     - CI floorplan and scan check (chain lengths)
+   * - R-30
+     - A hold of one cycle also drops tags once both entries are full, which
+       the specification's first wording did not allow for.
+     - Low
+     - The specification's wording covers holds that start with one or two
+       entries held.
+     - Wording only
+   * - R-31
+     - The planned tile side of about 70 um does not follow from the cells:
+       the flops alone take about 1,500 um2 of the 2,646 um2 that a 70 um tile
+       holds at 54%.
+     - Low
+     - The side is derived from the synthesized area with scan flops, 74.79 um
+       at 78 entries.
+     - Floorplan log and the group-table record

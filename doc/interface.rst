@@ -181,14 +181,19 @@ A tile reads a block's tags with ``tbuf<n>_rd_valid`` and
 ``tbuf<n>_rd_addr``, both from flops. The tile buffer returns the 256 tag bits
 on ``tbuf<n>_rd_data`` in the next cycle, pixel ``p`` at ``[16p+15:16p]``, and
 holds nothing. A tile may read one block more than once. It holds two blocks of
-tags, and tags that arrive while both are held and its compare stage is held
-are dropped and read again in the next cycle. While both stay held, the tile
-sends no new read.
+tags. Tags that arrive while both are held and its compare stage is held are
+dropped, and the block is read again in the next cycle, whatever the hold. A
+read sent before a drop and still in flight is ignored when its tags arrive.
+While both blocks and the compare stage stay held, the tile sends no read other
+than the one after a drop. A block's tags must stay unchanged in the tile
+buffer until the tile has written the block's pixels, which the slot reuse rule
+covers.
 
 Latency and throughput
 ----------------------
 
-With no contention and a shader that is always ready:
+With no contention, that is with the tile's compare, elect and issue stages
+empty as the tags arrive, and a shader that is always ready:
 
 ========================================================  ==========
 Path                                                      Cycles
@@ -203,7 +208,11 @@ in one cycle                                               R+4
 
 A tile issues one request per cycle, for blocks of any number of groups, as
 long as the shader is ready, block commands are waiting and each color returns
-within ``GROUP_ENTRIES`` cycles of its request. A block with ``k`` groups takes
+within ``GROUP_ENTRIES`` cycles of its request. The round trip counts from the
+cycle in which the request is taken to the cycle in which its color is taken,
+cycles in which the color waits for ``shd<n>_ret_ready`` included. The dealer
+keeps at most four descriptors, so a tile whose blocks have fewer groups than
+the other tiles' runs out of commands and waits for them. A block with ``k`` groups takes
 ``k`` cycles in the issue stage, and the next block's first request follows its
 last in the next cycle. With single-group blocks that is one block, or 16
 pixels, per tile per cycle.

@@ -60,7 +60,9 @@ R B W  ``vrs_writeback``      Takes both return lanes into a four-color
                               banks and drives the write from flops.
 =====  =====================  ==============================================
 
-The request for tags at the port in cycle C is at the shader port in cycle C+4.
+The request for tags at the port in cycle C is at the shader port in cycle C+4
+when stages P, G and I are empty as the tags arrive. Behind another block, a
+block's first request follows that block's last request in the next cycle.
 A color accepted in cycle R is written at the tile-buffer port in cycle R+3,
 and the second of a pair for different blocks in cycle R+4. Both are inside the
 requirement's limits of six and five cycles.
@@ -86,29 +88,45 @@ Event in a cycle                       Action
 =====================================  =====================================
 Tags at the port, an entry free or     The tags are written to the next
 freed by stage P in the same cycle     entry
-Tags at the port, both entries held    The tags are dropped. The block is
-and stage P held                       read again in the next cycle and the
+Tags at the port, both entries held    The tags are dropped, the block is
+and stage P held                       read again in the next cycle, and the
                                        younger read in flight is squashed
-Both entries held and stage P held     No new read is sent
+Both entries held, stage P held and    No new read is sent
+no tags dropped
+Tags of a squashed read at the port    Ignored: nothing is written, dropped
+                                       or read again
 Stage P advances with an entry held    The older entry enters stage P and
                                        its command leaves the FIFO
 =====================================  =====================================
 
+The read after a drop always goes out, whatever the hold. While stage P is
+held with both entries full, the tile therefore alternates between a read of
+the dropped block and a cycle without a read, so its read address can step
+back by one (m, m+1, m) and repeat every second cycle. There is no bound on
+the number of reads of one block. The tile buffer must keep a screen-tile
+slot's tags unchanged until the last block of the slot has entered stage P,
+which the slot reuse rule of the interface covers.
+
 A hold of stage P is decided in the cycle that it happens, while a read lands
-two edges after it is sent. With one request per cycle and single-group blocks,
-one entry is held and two reads are in flight in every cycle, so a hold that
-lasts two cycles or more fills both entries and drops the tags of the next
-read. Both entries are then full when stage P moves again, and they cover the
-two cycles until the dropped block's second read lands. Stage P therefore
+two edges after it is sent. A hold that starts with one entry held lets the
+next tags land in the second entry and drops the tags after them, and a hold
+that starts with both entries held drops tags at once, even for one cycle.
+Both entries are then full when stage P moves again, and they cover the two
+cycles until the dropped block's second read lands. Stage P therefore
 never waits for tags behind a block of several groups, and the request port
 sends one request per cycle whenever a leader, a free slot and a ready shader
 are present. The reference model's issue-rate check runs this rule over blocks
 of 1 to 16 groups.
 
 The capture flops see only the port and their gated clock, so the tile-buffer
-input budget is unchanged. Each tag bit now drives two flops in the north band
-instead of one. The 2:1 select lies in stage P's compare path, which has room
-for it.
+input budget is unchanged. Each tag bit drives two flops in the north band. The
+2:1 select lies in stage P's compare path, which has room for it.
+
+The entries' data flops have no reset, like every data register of the tile.
+Their clock gates stay closed in reset, because no read is in flight then. The
+entry count and pointers, the read and squash flags and the FIFO pointers are
+reset, so tags in flight when a reset starts are ignored, and the first read
+after reset is the first command's.
 
 Group table
 ~~~~~~~~~~~
@@ -252,7 +270,7 @@ Floorplan
 
 The tile is square at 54% starting utilization. In R0 its tile-buffer pins run
 along the north edge on M3 and M5, in the hand-off pin order. The 807 pins need
-one M3 or M5 track in about four along a 70 um edge (M3 has a 36 nm and M5 a
+one M3 or M5 track in about four along a 75 um edge (M3 has a 36 nm and M5 a
 48 nm pitch). The tag capture and write flops sit in a band along that edge.
 The 131 shader pins sit on the west edge in its north half, and the block
 command, event, clock, reset and scan pins on the south edge, which faces the

@@ -15,10 +15,18 @@ Run                     What it checks
 ======================  ==================================================
 ``+test=workload``      Peak workload: every tile at 4x4 rate, one
                         single-primitive block per tile and cycle, colors
-                        back 79 cycles after their requests. Prints
+                        back 77 cycles (``GROUP_ENTRIES`` - 1) after their
+                        requests. Prints
                         ``pixels_per_cycle`` over a steady window and, on an
                         idle pipeline, ``tag_to_request_cycles`` and
                         ``color_to_write_cycles``.
+``+test=mixed``         Every footprint from 1x1 to 4x4, blocks of 1 to 16
+                        groups, a shader that is always ready and returns
+                        each color 20 to 60 cycles after its request.
+                        Prints ``requests_per_cycle`` of each tile over a
+                        2,048-cycle steady window and fails below 0.99.
+                        It gave 1.00 on every tile, and 0.94 to 0.95 on the
+                        frozen RTL of commit ``c32920a``, where it failed.
 ``+test=random``        Seeds 1 and 2: random tags and rates under every
                         combine operation, random readies, return order,
                         lanes, delays and credit returns.

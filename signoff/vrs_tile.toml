@@ -72,3 +72,10 @@ build = "python3 tests/cases/faults/move_in_def.py build/vrs_tile/place.def buil
 command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
 says = "FAIL pins:sides"
 needs = ["build/vrs_tile/place.def"]
+
+# Finding R-14: tags dropped while one tag entry is still free
+[[fault]]
+name = "review_r14_tag_drop"
+patch = "tests/cases/faults/r14_tag_drop.patch"
+fails = "bench:run/test=mixed"
+release = true
