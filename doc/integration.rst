@@ -119,34 +119,34 @@ block's registers, and input setup and output hold read higher. The
 comparison between model and netlist is unaffected.
 
 The table gives the worst slack in ps of the model and of the netlist, from
-``make views-check`` on the routed databases of commit ``c32920a``. No model
-is more optimistic than its netlist by more than 4.5 ps.
+``make views-check`` on the routed databases of commit ``f51df4a``. No model
+is more optimistic than its netlist by more than 5.6 ps.
 
 ==============  =======  ======  ===============  ===============  ===============  =============
 Level           Mode     Corner  Input setup      Input hold       Output setup     Output hold
 ==============  =======  ======  ===============  ===============  ===============  =============
-``vrs_tile``    func     SS      214.8 / 214.8    -91.7 / -91.6    -74.4 / -74.1    237.2 / 237.1
-``vrs_tile``    func     TT      240.6 / 240.6    -79.1 / -79.0    27.7 / 28.0      164.7 / 164.6
-``vrs_tile``    func     FF      252.5 / 252.6    -73.1 / -72.9    83.8 / 84.2      124.3 / 124.2
-``vrs_tile``    capture  SS      214.8 / 214.8    -91.7 / -91.6    -74.4 / -74.1    237.2 / 237.1
-``vrs_tile``    capture  TT      240.6 / 240.6    -79.1 / -79.0    27.7 / 28.0      164.7 / 164.6
-``vrs_tile``    capture  FF      252.5 / 252.6    -73.1 / -72.9    83.8 / 84.2      124.3 / 124.2
-``vrs_tile``    shift    SS      2845.3 / 2845.4  -91.7 / -91.6    2543.3 / 2543.6  237.2 / 237.1
-``vrs_tile``    shift    TT      2899.9 / 2899.9  -79.1 / -79.0    2675.6 / 2676.0  164.7 / 164.6
-``vrs_tile``    shift    FF      2926.1 / 2926.0  -73.1 / -72.9    2749.2 / 2749.5  124.3 / 124.2
-``huchen_vrs``  func     SS      266.1 / 266.2    -200.5 / -200.6  -203.4 / -202.9  136.4 / 138.3
-``huchen_vrs``  func     TT      336.6 / 336.6    -169.2 / -169.3  -58.5 / -58.1    88.3 / 91.1
-``huchen_vrs``  func     FF      350.7 / 350.7    -153.7 / -153.8  17.6 / 17.9      60.9 / 64.2
-``huchen_vrs``  capture  SS      266.1 / 266.2    -200.5 / -200.6  -203.4 / -202.9  136.4 / 138.3
-``huchen_vrs``  capture  TT      336.6 / 336.6    -169.2 / -169.3  -58.5 / -58.1    88.3 / 91.1
-``huchen_vrs``  capture  FF      350.7 / 350.7    -153.7 / -153.8  17.6 / 17.9      60.9 / 64.2
-``huchen_vrs``  shift    SS      791.7 / 787.3    -89.4 / -89.5    2321.3 / 2316.8  136.4 / 138.3
-``huchen_vrs``  shift    TT      934.3 / 931.6    -80.9 / -81.1    2508.6 / 2504.5  88.3 / 91.1
-``huchen_vrs``  shift    FF      1010.3 / 1008.5  -77.3 / -77.5    2611.0 / 2607.4  60.9 / 64.2
+``vrs_tile``    func     SS      213.7 / 213.6    -112.0 / -111.5  -94.6 / -93.7    253.5 / 253.2
+``vrs_tile``    func     TT      238.3 / 238.2    -88.0 / -87.5    15.0 / 15.9      174.8 / 174.4
+``vrs_tile``    func     FF      249.7 / 249.7    -77.2 / -76.5    76.7 / 77.6      131.0 / 130.5
+``vrs_tile``    capture  SS      213.7 / 213.6    -112.0 / -111.5  -94.6 / -93.7    253.5 / 253.2
+``vrs_tile``    capture  TT      238.3 / 238.2    -88.0 / -87.5    15.0 / 15.9      174.8 / 174.4
+``vrs_tile``    capture  FF      249.7 / 249.7    -77.2 / -76.5    76.7 / 77.6      131.0 / 130.5
+``vrs_tile``    shift    SS      2825.2 / 2825.0  -112.0 / -111.5  2539.7 / 2540.5  253.5 / 253.2
+``vrs_tile``    shift    TT      2883.8 / 2883.4  -88.0 / -87.5    2676.1 / 2677.0  174.8 / 174.4
+``vrs_tile``    shift    FF      2914.2 / 2913.8  -77.2 / -76.5    2751.2 / 2752.0  131.0 / 130.5
+``huchen_vrs``  func     SS      185.2 / 185.7    -223.9 / -223.9  -253.9 / -253.5  138.6 / 141.0
+``huchen_vrs``  func     TT      367.0 / 367.0    -181.9 / -181.8  -91.8 / -91.3    89.7 / 92.9
+``huchen_vrs``  func     FF      370.5 / 370.5    -161.6 / -161.5  -2.4 / -2.0      62.0 / 65.4
+``huchen_vrs``  capture  SS      185.2 / 185.7    -223.9 / -223.9  -253.9 / -253.5  138.6 / 141.0
+``huchen_vrs``  capture  TT      367.0 / 367.0    -181.9 / -181.8  -91.8 / -91.3    89.7 / 92.9
+``huchen_vrs``  capture  FF      370.5 / 370.5    -161.6 / -161.5  -2.4 / -2.0      62.0 / 65.4
+``huchen_vrs``  shift    SS      790.2 / 784.6    -86.5 / -86.6    2326.3 / 2320.8  138.6 / 141.0
+``huchen_vrs``  shift    TT      934.8 / 931.5    -74.4 / -74.6    2507.3 / 2502.6  89.7 / 92.9
+``huchen_vrs``  shift    FF      1012.3 / 1010.1  -69.1 / -69.2    2602.2 / 2598.2  62.0 / 65.4
 ==============  =======  ======  ===============  ===============  ===============  =============
 
 The top's worst input setup in shift is the bound on ``rst_n``, where the model
-reads up to 4.4 ps high. The top's shift outputs read about 4 ps high, because
+reads up to 5.6 ps high. The top's shift outputs read about 4 ps high, because
 the model counts more of the insertion up to a group gate as common to launch
 and capture than the netlist does.
 
@@ -175,8 +175,8 @@ What the models leave out
 Placement and pins
 ------------------
 
-The top is a 2x4 array of tiles about an east-west spine, 323.568 um wide and
-170.64 um tall. Tiles 0 to 3 form the north row from west to east and tiles 4
+The top is a 2x4 array of tiles about an east-west spine, 328.81 um wide and
+173.34 um tall. Tiles 0 to 3 form the north row from west to east and tiles 4
 to 7 the south row. The shader ports of tiles 0, 1, 4 and 5 lie on the west
 edge and those of tiles 2, 3, 6 and 7 on the east edge. The descriptor,
 AXI4-Lite, scan and control ports are spread over the west edge between the
@@ -195,17 +195,17 @@ tile buffer's pins against this table.
 ====  =====  ================  ================  ==========================
 Tile  Edge   First pin x (um)  Last pin x (um)   Order from west to east
 ====  =====  ================  ================  ==========================
-0     north  7.245             79.137            the tile's order
-1     north  86.301            158.193           the tile's order
-2     north  165.411           237.303           the tile's order reversed
-3     north  244.467           316.359           the tile's order reversed
-4     south  7.245             79.137            the tile's order
-5     south  86.301            158.193           the tile's order
-6     south  165.411           237.303           the tile's order reversed
-7     south  244.467           316.359           the tile's order reversed
+0     north  7.281             80.469            the tile's order
+1     north  87.633            160.821           the tile's order
+2     north  167.985           241.173           the tile's order reversed
+3     north  248.337           321.525           the tile's order reversed
+4     south  7.281             80.469            the tile's order
+5     south  87.633            160.821           the tile's order
+6     south  167.985           241.173           the tile's order reversed
+7     south  248.337           321.525           the tile's order reversed
 ====  =====  ================  ================  ==========================
 
-The north pins are centred at y = 170.490 um and the south pins at
+The north pins are centred at y = 173.190 um and the south pins at
 y = 0.150 um, each 0.3 um long. The tile's order has 807 pins, which alternate
 between M3 and M5, starting on M3.
 

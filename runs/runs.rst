@@ -654,6 +654,138 @@ the table gives the log's figure and the note says so.
      - not recorded
      - not recorded
      - Named in the earlier run table with the figures of the recording runs. No log of it was found in the build tree.
+   * - tile-tag-80
+     - vrs_tile
+     - RTL of 880c628 with GROUP_ENTRIES at 80
+     - place, floorplan check
+     - +60.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,095.9 with taps
+     - tile_place.log. Die 75.06 um square, 5,634 um2, over the 5,600 um2 goal.
+   * - tile-tag-sizing
+     - vrs_tile
+     - GROUP_ENTRIES at 78, 77 and 76
+     - synthesis and floorplan size
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,844.8 at 78 (scan cell area)
+     - Synthesis logs under ge78 to ge76. Dies of 5,594, 5,553 and 5,513 um2 (Choice of GROUP_ENTRIES).
+   * - tile-tag
+     - vrs_tile
+     - 880c628, GROUP_ENTRIES at 78
+     - GDS and views
+     - +45.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,184
+     - tile_flow.log. Placement +65.5, clock tree +40.2, global route +33.5. 18,058 cells. The ECO round found nothing to repair.
+   * - tile-tag-layout
+     - vrs_tile
+     - 880c628
+     - sign-off without the bench checks, PASS
+     - +50.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 3,184
+     - tile_pre.log. 19 checks passed, the die-area goal among them (5,593.5 um2).
+   * - top-tag-1
+     - huchen_vrs
+     - 880c628 with the new tile views
+     - GDS
+     - +14.3
+     - 0
+     - +7.8
+     - 17
+     - 0
+     - not recorded
+     - top_flow.log. Sign-off without the bench checks failed electrical: s_axi_araddr[5] reached logic with no buffer.
+   * - top-tag-2
+     - huchen_vrs
+     - port buffers held by dont_touch
+     - GDS
+     - +4.8
+     - 0
+     - +7.4
+     - not recorded
+     - 0
+     - not recorded
+     - top_flow2.log. The counters' carry path set the WNS. Hold buffers reached 8.5% of cell area (own cell-mix check).
+   * - top-tag-3
+     - huchen_vrs
+     - 15 ps setup margin in every repair
+     - GDS
+     - +27.0
+     - 0
+     - +7.4
+     - not recorded
+     - 0
+     - not recorded
+     - top_flow3.log. Hold buffers still above 8% from the dont_touch.
+   * - top-tag-4
+     - huchen_vrs
+     - dont_touch dropped, buffer removal left out at placement and behind the tree
+     - GDS
+     - -2.0
+     - not recorded
+     - +8.6
+     - not recorded
+     - 0
+     - not recorded
+     - top_flow4.log. Global route -35.4, routed -24.4 before the ECO round. -2.0 after it, at scan_out[27] and shd2_req_data[13] (worst-path report).
+   * - top-tag-5
+     - huchen_vrs
+     - ECO round repairs to the setup margin
+     - ECO
+     - +15.0
+     - 0
+     - +8.6
+     - not recorded
+     - 0
+     - not recorded
+     - top_eco5.log. Flat timing -4.7 ps at scan_out[23] in func at SS, hold +0.1 ps at FF.
+   * - top-tag-6
+     - huchen_vrs
+     - 35 ps setup margin
+     - GDS
+     - +10.5 flat
+     - 0
+     - -0.0 flat
+     - not recorded
+     - 0
+     - not recorded
+     - top_flow6.log, own_flat6.log. Routed -9.7 before the ECO round. Flat hold at FF missed at the descriptor inputs.
+   * - top-tag-7
+     - huchen_vrs
+     - 10 ps hold margin at every stage
+     - GDS
+     - +21.6
+     - 0
+     - +12.5
+     - not recorded
+     - 0
+     - 1,767.7
+     - top_flow7.log, top_so1.log. Flat +17.9 and +5.9 ps. Sign-off failed electrical (s_axi_araddr[5] bare again), levels (the tile's run had failed its bench) and faults (the IR split read a report that the run had emptied).
+   * - top-tag-8
+     - huchen_vrs
+     - inputs buffered again after the setup repair
+     - GDS
+     - +25.5
+     - 0
+     - +12.5
+     - 17
+     - 0
+     - not recorded
+     - top_flow8.log, own_flat8.log. Flat +22.1 ps setup at SS, +6.0 ps hold at FF. Hold buffers 4.1% of cell area.
 
 Records
 -------
@@ -972,4 +1104,66 @@ has no log in the build tree, so its figures are not confirmed here.
 Closure on the changed tag path
 -------------------------------
 
-The runs of this closure are listed here as they are made.
+The tag path got a second clock-gated entry (design review R-14), and the
+outline became a die-area goal of 5,600 um2 for the tile and 57,300 um2 for
+the top. Both levels were rebuilt from synthesis.
+
+Tile size (tile-tag-80, tile-tag-sizing)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second entry added 259 flops, and at 80 group-table entries the square die
+came out at 75.06 um, 5,634 um2, over the goal. The floorplan sizes the core in
+whole rows from the scan cell area at 54%, so 78 entries give 269 rows and a
+74.79 um die of 5,593.5 um2. See Choice of GROUP_ENTRIES for the other sizes.
+At 78 the tile closed at the first attempt (tile-tag) with +45.0 ps of routed
+setup and +8.1 ps of hold in the flow, and sign-off read +50.4 and +5.9 ps.
+
+Port buffers at the top (top-tag-1 to top-tag-4, top-tag-7, top-tag-8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's electrical check failed on the new top::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_araddr[5]
+
+The placement's setup repair had taken the port buffer out. Holding every port
+buffer by dont_touch (top-tag-2) kept it, but the hold repair then worked
+around the held buffers and the hold buffers rose from 1,508 to 2,388, 8.5% of
+the cell area against 8%. Leaving buffer removal out of the setup repairs
+instead (top-tag-4) still lost the buffer once the repair rebuilt the
+address decoder's logic cone (top-tag-7). Placement now buffers every input
+again that the repair left bare (top-tag-8: one input), and the check passes.
+
+Margins for flat timing (top-tag-3 to top-tag-8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two path classes set the top's setup. The event counters' carry into the high
+half came out at +4.8 ps on routed wires in top-tag-2, and the long nets from
+the tiles' shader and scan pins to the west and east edges run through ten
+or more repeaters (scan_out[27] from tile 6 at -2.0 ps in top-tag-4). Flat
+timing is stricter still, because its mean clock arrival over the tiles' port
+registers lies about 20 ps before the top's own at SS and 10 ps at FF::
+
+    FAIL flat:func:SS:setup: worst setup slack -4.7 ps      (top-tag-5)
+    FAIL flat:func:FF:hold: worst hold slack -0.0 ps        (top-tag-6)
+
+Every setup repair of the top now keeps 35 ps in hand, every hold repair
+10 ps, and the ECO round opens the routes below either margin.
+
+=========================  =========  =========  =========  =========
+Run                        Routed     Flat SS    Flat FF    Hold
+                           setup      setup      hold       buffers
+=========================  =========  =========  =========  =========
+top-tag-1 (no margins)     +14.3      n/a        n/a        n/a
+top-tag-5 (15 ps setup)    +15.0      -4.7       +0.1       n/a
+top-tag-6 (35 ps setup)    n/a        +10.5      -0.0       n/a
+top-tag-8 (35 ps, 10 ps)   +25.5      +22.1      +6.0       4.1%
+=========================  =========  =========  =========  =========
+
+Routed setup is the flow's figure after its ECO round, in ps, and the top-tag-5
+and top-tag-6 figures come from the worst-path report and flat timing.
+
+The IR split's fault entries first stood in the top's own configuration,
+where the run empties the folder of the report that the split reads, so the
+clean copy failed (top-tag-7). They now stand in the top's shift-power
+configuration.
+
