@@ -54,6 +54,7 @@ own-reset:
 
 # Chain count, lengths, balance and coverage of both levels
 own-chains:
+	mkdir -p $(OWN)
 	python3 scripts/check_chains.py --tile-def $(OWN_TILE_DEF) --top-def $(OWN_TOP_DEF) \
 	  --tile-lef $(OWN_TILE_LEF) 2>&1 | tee $(OWN)/chains.log
 
