@@ -119,7 +119,7 @@ block's registers, and input setup and output hold read higher. The
 comparison between model and netlist is unaffected.
 
 The table gives the worst slack in ps of the model and of the netlist, from
-``make views-check`` on the routed databases of commit ``f51df4a``. No model
+``make views-check`` on the routed databases of release 1.0 (commit ``8d417ea``). No model
 is more optimistic than its netlist by more than 5.6 ps.
 
 ==============  =======  ======  ===============  ===============  ===============  =============

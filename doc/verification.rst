@@ -55,7 +55,15 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage and draws mutants.
-Two mutants survive, and neither can be caught at the ports:
+On the changed tag path, the tile's draw left one survivor: reads that go on
+while both tag entries and the compare stage are held. Those reads are dropped
+and read again, so requests and writes do not change. The bench now checks the
+interface's rule that a tile whose request port has been held for over 12
+cycles never reads in two cycles running, which fails that mutant in five
+runs. A mutant that drops tags while stage P takes the other entry survived a
+top run with an earlier form of the mixed run, and the final mixed run
+catches it. Two mutants of the top's draw survive, and neither can be caught
+at the ports:
 
 - A lost reset of tile 2's read pointer in ``vrs_block_fetch``. The pointer
   steps once a cycle while the tile is held in reset and reaches 0 within 15
@@ -91,6 +99,13 @@ Step                Check
 
 ``make own-scan-mutant`` runs the shift check on a copy of the netlist whose
 phase counter keeps counting in capture, which must fail.
+
+Flat timing reads one corner a session, because with both corners loaded a
+gated clock's latency at FF takes the SS delays up to its gate. ``make
+own-paths`` writes ``runs/worst_paths.rst``, the ten worst setup and hold
+endpoints of each level, mode and corner, each level and corner timed in a
+session of its own. Its table script stops on a missing or cut log (``FAIL
+paths: ... has no complete report``, seen on a log cut to 2,000 bytes).
 
 Each step reads its inputs from make variables of ``scripts/own.mk``
 (``OWN_TILE_DEF``, ``OWN_TOP_SPEF``, ``OWN_TOP_SYNTH``, ``OWN_SIGNOFF`` and the
@@ -178,7 +193,7 @@ vrs_tile-check`` (and the same for ``huchen_vrs``), so that the check is
 redone on the DEF as it stands while make leaves the placement alone. The
 flat timing entries run the functional mode only (``OWN_MODES=func``).
 
-Two findings of the design review are planted as patches on the RTL:
+Three findings of the design review are planted as patches on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +216,12 @@ Two findings of the design review are planted as patches on the RTL:
      - ``review_r12_phase_runs_in_capture_bench`` (release), bench run
        ``+test=shift_power``
      - ``Assertion failed in huchen_vrs_tb.dut.u_clock_ctrl.phase_parked``
+   * - R-14
+     - ``r14_tag_drop.patch`` drops arriving tags as soon as one tag entry is
+       held, as the frozen tag path did, while every pixel is still written
+     - ``review_r14_tag_drop`` (release, ``signoff/vrs_tile.toml``), bench
+       run ``+test=mixed``
+     - ``requests_per_cycle`` of 0.97 to 0.98 against the 0.99 bar
    * - R-12
      - The same patch, and the same change made in the final top netlist by
        ``scripts/scan_mutant.py`` in place of synthesis and layout
@@ -229,3 +250,33 @@ skipped the ir check's own copy, which the report stores as a record with a
 value, so a drop raised there alone passed. The flat timing check passed a top SPEF with half of its
 nets left out, since the timer only warns about a net without parasitics. It
 now fails when any net with a load lacks them (``flat:<mode>:parasitics``).
+
+Release 1.0
+-----------
+
+These runs were made for release 1.0, commit ``8d417ea``:
+
+===========================================  ==================================
+Run                                          Result
+===========================================  ==================================
+``make signoff`` on a clean clone: both      Both levels ``SIGNOFF PASS``, the
+levels from the RTL to GDS and views, the    shift-power runs pass ``power``,
+sign-off of each level and of its            ``ir`` and the IR split's faults,
+shift-power configuration, the own checks    every own check passes
+``make own-paths`` and ``make views-check``  ``runs/worst_paths.rst``; every
+on the same build                            model within 5.6 ps of its netlist
+``signoff run --release`` on each level      Both ``SIGNOFF PASS``, the release
+                                             faults (R-1, R-12, R-14) caught
+===========================================  ==================================
+
+The release runs of the sign-off command were made outside the clean clone:
+the tile's on a clean clone of ``f1e4e37`` and the top's in the working
+checkout, on layouts whose final DEFs have the same checksums as the release
+clone's. The first clean clone, of ``f1e4e37``, failed the top's fault check
+on the missing log folder of the chain check, which ``8d417ea`` mends.
+
+Not run for the release: a device-level LVS (the kit has no LVS deck, so the
+sign-off traces the GDS's metal to the cells' pins), a paired-register
+equivalence proof (``make ci`` pairs registers freely), and the own scan
+mutant check (``make own-scan-mutant``), whose case the R-12 fault entry
+plants in every top sign-off run.

@@ -786,6 +786,105 @@ the table gives the log's figure and the note says so.
      - 0
      - not recorded
      - top_flow8.log, own_flat8.log. Flat +22.1 ps setup at SS, +6.0 ps hold at FF. Hold buffers 4.1% of cell area.
+   * - tile-record
+     - vrs_tile
+     - f51df4a, signoff run --record
+     - sign-off, PASS
+     - +50.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 3,184.0
+     - tile_rec.log. 28 checks passed. 7.37 mW, drop 0.38% (2.67 mV), die 5,593.5 um2.
+   * - tile-shift-record
+     - vrs_tile
+     - f51df4a
+     - power and ir, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile_shift_rec.log. 5.13 mW, drop 0.13% (0.90 mV).
+   * - top-record
+     - huchen_vrs
+     - f51df4a, signoff run --record
+     - sign-off, PASS
+     - +34.5
+     - 0
+     - +14.8
+     - 17
+     - 0
+     - 1,758.4
+     - top_rec.log. 30 checks passed. 67.0 mW, drop 0.89%, 18,342 placed cells, die 56,995 um2.
+   * - top-shift-record
+     - huchen_vrs
+     - f51df4a
+     - power, ir and faults, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_shift_rec.log. 60.3 mW, drop 0.69%. Both IR split faults caught.
+   * - ci-clone
+     - both
+     - make ci on a clean clone of a7c8721
+     - CI, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clone.log. 11 min 44 s on 6 threads with an empty home.
+   * - release-1.0-first
+     - both
+     - make signoff on a clean clone of f1e4e37
+     - sign-off, FAIL (top faults)
+     - +34.5
+     - 0
+     - +14.8
+     - 17
+     - 0
+     - 1,758.4
+     - release_signoff.log. The tile passed. The top's fault check failed on its clean copy, because the chain check could not write its log into a missing build/own.
+   * - tile-release
+     - vrs_tile
+     - signoff run --release on that clone
+     - release sign-off, PASS
+     - +50.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 3,184.0
+     - tile_release.log. 28 checks passed, the R-14 fault caught.
+   * - top-release
+     - huchen_vrs
+     - signoff run --release in the working checkout, same final DEF
+     - release sign-off, PASS
+     - +34.5
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - 1,758.4
+     - top_release.log. 31 checks passed, faults 9 of 9 with R-1 and R-12.
+   * - release-1.0
+     - both
+     - make signoff on a clean clone of 8d417ea
+     - sign-off and own checks, PASS
+     - +34.5
+     - 0
+     - +14.8
+     - 17
+     - 0
+     - 1,758.4
+     - release2_signoff.log. Both levels SIGNOFF PASS, all own checks passed. The final DEFs match the record runs'.
 
 Records
 -------
@@ -1167,3 +1266,29 @@ where the run empties the folder of the report that the split reads, so the
 clean copy failed (top-tag-7). They now stand in the top's shift-power
 configuration.
 
+
+Thinnest margins
+~~~~~~~~~~~~~~~~
+
+``runs/worst_paths.rst`` lists the ten worst setup and hold endpoints of each
+level and mode on the release layouts. The thinnest margins are hold at FF,
+both at input-port registers that take their data straight from a port whose
+minimum delay outside the block is 0:
+
+- In the tile, +5.9 ps at sign-off, at the block command and return-slot
+  registers (``u_block_fetch.command_rate``, ``u_writeback.lane_slot``) and the
+  tag entries. The tile's ECO round keeps 4 ps of hold in hand. The next
+  step would raise that margin to 8 ps for the input-port registers alone, by
+  ``repair_timing -hold`` on their paths in the ECO round, which costs a few
+  dozen delay cells in the north band and no setup, since those paths have
+  over 200 ps of setup slack.
+- At the top, +6.0 ps in flat timing at the descriptor input registers
+  (``u_desc_in.input_data``), whose reference arrival flat timing takes from
+  the tiles' registers too. The next step would time the top's hold repair
+  against the flat mean arrival, by giving the flow's constraints the tiles'
+  register latency at FF, in place of the uniform 10 ps margin.
+
+Setup is nowhere thinner than +22.1 ps (flat, at the long shader and scan
+port nets from the tiles to the die's side edges). There the next step would
+route those nets on M6 and M7 with a wider repeater, which would take most of
+the ten BUFx2 stages now on each.
