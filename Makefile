@@ -27,6 +27,7 @@ ifneq ($(wildcard flow/top/rules.mk),)
 include flow/top/rules.mk
 endif
 include flow/views.mk
+include flow/eco.mk
 
 # Resolver tile
 

@@ -58,18 +58,23 @@ of the 8x8 region that holds the block. Both are first clamped field by field
 (3 becomes 2). The operation is then applied to the width field and to the
 height field separately:
 
-=====  ============  ===================================
-OP     Name          Result for each field
-=====  ============  ===================================
-0      passthrough   draw
-1      override      region
-2      min           min(draw, region)
-3      max           max(draw, region)
-4      sum           min(draw + region, 2)
-5-7    (reserved)    as passthrough
-=====  ============  ===================================
+=====  ==============  ==============================  =======
+OP     Name            Result for each field           Release
+=====  ==============  ==============================  =======
+0      passthrough     draw                            1.0
+1      override        region                          1.0
+2      min             min(draw, region)               1.0
+3      max             max(draw, region)               1.0
+4      sum             min(draw + region, 2)           1.0
+5      max, 2x2 limit  min(max(draw, region), 1)       1.1
+6-7    (reserved)      as passthrough                  1.0
+=====  ==============  ==============================  =======
 
-The combined rate always has field values 0 to 2.
+The combined rate always has field values 0 to 2. OP 5 gives the coarser of
+the draw and region footprints, but never more than two pixels wide or tall,
+so its field values are 0 or 1. Release 1.0 treats OP 5 as passthrough, like
+OP 6 and 7. No port, register address, reset value, latency or throughput
+differs between the releases.
 
 Coarse footprints and groups
 ----------------------------
