@@ -24,3 +24,43 @@ $(ECO_SRC)/patched: build/eco_src.inputs
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# The edit: new cells and moved loads, generated from the released netlist.
+# The committed file is the one applied; a rebuilt release must give it again.
+ECO_TOP := build/huchen_vrs_eco
+ECO_EDITS := eco/combine_edits.tcl
+
+$(ECO_TOP)/edits.checked: build/huchen_vrs/final.v scripts/eco_combine_edits.py scripts/netlist.py $(ECO_EDITS)
+	mkdir -p $(@D)
+	python3 scripts/eco_combine_edits.py --netlist $< -o $(ECO_TOP)/combine_edits.tcl 2>&1 | tee $(ECO_TOP)/edits.log
+	diff $(ECO_EDITS) $(ECO_TOP)/combine_edits.tcl
+	touch $@
+
+# The ECO stage on the released top's final database
+$(call stamp,$(ECO_TOP)/eco.inputs,$(TOP_SETUP) $(TOP_CORNER_VIEWS) flow/top/eco_function.tcl $(ECO_EDITS),$(layout_settings))
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: build/huchen_vrs/final.odb \
+    build/huchen_vrs/final.spef $(ECO_TOP)/edits.checked $(ECO_TOP)/eco.inputs
+	env ECO_BUILD=$(ECO_TOP) ECO_EDITS=$(ECO_EDITS) $(call layout,flow/top/eco_function.tcl) 2>&1 | tee $(ECO_TOP)/eco.log
+
+.PHONY: huchen_vrs_eco-edits huchen_vrs_eco-eco
+huchen_vrs_eco-edits: $(ECO_TOP)/edits.checked
+huchen_vrs_eco-eco: $(ECO_TOP)/final.odb
+
+# The patched RTL synthesized as the release's top was, for the equivalence check
+ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/huchen_vrs_eco.json"))["files"]))')
+$(call stamp,$(ECO_TOP)/synth.inputs,$(ECO_SRC)/patched $(TOP_SDC) $(TOP_VIEWS)/vrs_tile_SS.lib tools/synth.tcl flow/lib/kit.tcl,$(synthesis_settings) $(ECO_RTL))
+
+$(ECO_TOP)/synth.v: $(ECO_SRC)/patched $(ECO_TOP)/synth.inputs
+	$(call synthesize,huchen_vrs,$(ECO_RTL),constraints/huchen_vrs_flow.sdc,rst_n axi_rst_n,vrs_tile,$(TOP_VIEWS)/vrs_tile_SS.lib,$(ECO_TOP)) 2>&1 | tee $(ECO_TOP)/synth.log
+
+# GDS of the ECO's final DEF with the release's tile merged
+$(call stamp,$(ECO_TOP)/stream.inputs,$(TOP_STREAM) $(TOP_TILE)/vrs_tile.lef $(TOP_TILE)/final.gds,)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/stream.inputs
+	python3 flow/top/stream.py --def $(ECO_TOP)/final.def --tile $(TOP_TILE) -o $(ECO_TOP)/final.new.gds 2>&1 | tee $(ECO_TOP)/stream.log
+	mv $(ECO_TOP)/final.new.gds $@
+
+.PHONY: huchen_vrs_eco-synth huchen_vrs_eco-finish
+huchen_vrs_eco-synth: $(ECO_TOP)/synth.v
+huchen_vrs_eco-finish: $(ECO_TOP)/final.gds

@@ -8,7 +8,7 @@ gds = "build/huchen_vrs_eco/final.gds"
 
 # The released top's final layout, which the ECO keeps but for its new cells
 [frozen]
-start = "build/huchen_vrs/final.odb"
+start = "build/huchen_vrs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 adds combine operation 5 by new cells on the routed release 1.0 top"
 
