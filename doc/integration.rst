@@ -12,22 +12,25 @@ Views
 ``make views`` writes the hand-off views of both levels into ``build/views/``
 from the final databases, one folder for each level. ``build/views/MANIFEST.csv``
 lists every file with its level, kind, mode and corner, and the rule that
-writes it stops if a view is missing. ``make views-check`` times each model
-against its netlist, as described under Model check.
+writes it stops if a view is missing or names a file under ``/opt/signoff``.
+``make views-check`` times each model against its netlist and each view's
+constraints against the project's own, as described under Model check and
+Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
+minute from an empty views folder (62 s measured).
 
-=========================  ===================================================  =========================
-View                       File under ``build/views/``                          One for each
-=========================  ===================================================  =========================
-Layout                     ``<level>/gds/<level>.gds``                          level
-Abstract                   ``<level>/lef/<level>.lef``                          level
-Netlist                    ``<level>/netlist/<level>.v``                        level
-Parasitics                 ``<level>/spef/<level>_<corner>.spef``               level and corner
-Timing model               ``<level>/lib/<level>_<mode>_<corner>.lib``          level, mode and corner
-Constraints                ``<level>/sdc/<level>_<mode>.sdc``                   level and mode
-Constraints for the model  ``huchen_vrs/sdc/huchen_vrs_<mode>_model.sdc``       mode of the top
-Tile-buffer pin order      ``huchen_vrs/huchen_vrs_tbuf_pins.csv`` (top),       level
+=========================  =======================================================  ==========================
+View                       File under ``build/views/``                              One for each
+=========================  =======================================================  ==========================
+Layout                     ``<level>/gds/<level>.gds``                              level
+Abstract                   ``<level>/lef/<level>.lef``                              level
+Netlist                    ``<level>/netlist/<level>.v``                            level
+Parasitics                 ``<level>/spef/<level>_<corner>.spef``                   level and corner
+Timing model               ``<level>/lib/<level>_<mode>_<corner>.lib``              level, mode and corner
+Constraints                ``<level>/sdc/<level>_<mode>_<corner>.sdc``              level, mode and corner
+Constraints for the model  ``huchen_vrs/sdc/huchen_vrs_<mode>_model_<corner>.sdc``  mode and corner of the top
+Tile-buffer pin order      ``huchen_vrs/huchen_vrs_tbuf_pins.csv`` (top),           level
                            ``vrs_tile/vrs_tile_tbuf_pins.txt`` (tile)
-=========================  ===================================================  =========================
+=========================  =======================================================  ==========================
 
 The modes are ``func``, ``capture`` and ``shift``, and the corners ``SS``,
 ``TT`` and ``FF``. The top's GDS is merged and holds the ``vrs_tile`` cell,
@@ -45,10 +48,48 @@ ASAP7 has one set of extraction rules, so the three parasitics files of a
 level carry the same wires and values. They exist so that each corner has its
 own file to load.
 
-The constraints are the mode's files from ``constraints/`` with the files they
-source written in, so each stands alone. They still source the sign-off's
-``sdc.tcl`` for the port budgets (``at_mean_arrival``), which must be found at
-``/opt/signoff/sdc.tcl``.
+Constraints
+~~~~~~~~~~~
+
+Each constraints file is the mode's file from ``constraints/`` with the files
+it sources written in, so it stands alone and reads no file of the sign-off.
+The project's own constraints count every port budget from the register whose
+clock arrival lies nearest the mean over the block's registers, and the timer
+takes that register's late arrival where the outside launches or holds and its
+early arrival where it captures. The arrivals differ by corner, so each corner
+has its own file, and in it every port delay is a number:
+
+* an input delay is its budget plus the late arrival for ``-max``, and 0 plus
+  the early arrival for ``-min``;
+* an output delay is its budget less the early arrival for ``-max``, and 0
+  less the late arrival for ``-min``.
+
+A comment above the port delays names the register and gives the mean, early
+and late arrivals of that corner. The clocks generated inside the top arrive
+through their gates, so their port delays carry ``-source_latency_included``.
+
+The arrivals were measured in a layout-tool session of the final database with
+that corner's parasitics, one corner a session, because with several corners
+loaded the timer mixes their arrivals. The table gives them in ps, as mean
+(early to late), from ``make views`` on the release 1.0 layouts
+(``build/views_work/*_arrivals.log``).
+
+==============  ==============================================  ===================  ===================  ===================
+Level           Clock                                           SS                   TT                   FF
+==============  ==============================================  ===================  ===================  ===================
+``vrs_tile``    ``clk``, every mode                             148.6 (135.0-162.2)  110.1 (100.7-119.5)  89.5 (81.7-97.4)
+``huchen_vrs``  ``clk``, func and capture                       296.7 (275.0-318.4)  228.1 (211.5-244.7)  190.5 (177.0-203.9)
+``huchen_vrs``  ``axi_clk`` (func, capture), ``shift_clk_axi``  298.5 (275.6-321.2)  230.9 (213.7-248.0)  194.0 (179.7-208.2)
+``huchen_vrs``  ``shift_clk0``                                  296.7 (274.6-318.8)  228.1 (211.7-244.4)  190.4 (177.0-203.9)
+``huchen_vrs``  ``shift_clk1``                                  294.5 (273.8-315.2)  227.6 (212.0-243.1)  190.8 (178.1-203.5)
+``huchen_vrs``  ``shift_clk2``                                  304.2 (283.9-324.4)  235.5 (220.2-250.9)  197.6 (184.9-210.3)
+``huchen_vrs``  ``shift_clk3``                                  297.4 (276.6-318.3)  230.1 (214.4-245.9)  193.1 (180.1-206.1)
+==============  ==============================================  ===================  ===================  ===================
+
+For example, the tile's shader inputs have a 550 ps budget, so
+``vrs_tile_func_SS.sdc`` sets ``set_input_delay -clock clk -max 712.2`` and
+``-min 135.0`` on them, and ``-max 415.0`` and ``-min -162.2`` on the shader
+outputs.
 
 Loading a model
 ~~~~~~~~~~~~~~~
@@ -77,9 +118,10 @@ Each pin has an arc from ``clk`` with the insertion up to its gate, and the
 ports timed on that clock have their arcs from the pin. The model also holds a
 Liberty ``generated_clock`` group for each pin. A timer that does not read
 those groups needs the clocks defined on the pins, which is what
-``huchen_vrs_<mode>_model.sdc`` does. It is the mode's constraints with
-``clock_gate_output`` returning the model's pin in place of the gate's output.
-Every budget in it is the same as in ``huchen_vrs_<mode>.sdc``.
+``huchen_vrs_<mode>_model_<corner>.sdc`` does. It is the mode's constraints
+with ``clock_gate_output`` returning the model's pin in place of the gate's
+output. Every port delay in it is the same as in
+``huchen_vrs_<mode>_<corner>.sdc``.
 
 To time the top block by its model in func mode at SS, for example::
 
@@ -87,11 +129,11 @@ To time the top block by its model in func mode at SS, for example::
     read_liberty build/views/huchen_vrs/lib/huchen_vrs_func_SS.lib
     read_verilog wrapper.v
     link_design wrapper
-    read_sdc build/views/huchen_vrs/sdc/huchen_vrs_func_model.sdc
+    read_sdc build/views/huchen_vrs/sdc/huchen_vrs_func_model_SS.sdc
     set_propagated_clock [all_clocks]
 
 To time the top's own netlist instead, read ``vrs_tile_func_SS.lib`` for the
-tiles, ``huchen_vrs.v``, ``huchen_vrs_SS.spef`` and ``huchen_vrs_func.sdc``. To
+tiles, ``huchen_vrs.v``, ``huchen_vrs_SS.spef`` and ``huchen_vrs_func_SS.sdc``. To
 time both levels flat, read both netlists, the top's parasitics, and the tile's
 for each instance with ``read_spef -path u_tile<n>``.
 
@@ -104,56 +146,90 @@ Model check
 
 ``make views-check`` times the ports of each level in each mode and corner
 twice, once with the model in a wrapper netlist and once with the final netlist
-and that corner's parasitics, both with the mode's constraints. The top's
-netlist is timed with the tile's model of the same mode and corner, as the
-sign-off times it. The check fails where a model's worst slack is more
-optimistic than its netlist's by more than 10 ps, or where a figure is
+and that corner's parasitics, both with the view's constraints of that mode and
+corner. The top's netlist is timed with the tile's model of the same mode and
+corner, as the sign-off times it. The check fails where a model's worst slack
+is more optimistic than its netlist's by more than 10 ps, or where a figure is
 missing. It writes ``build/views/model_check.txt``.
 
-A model holds no register for the mean clock arrival that the port budgets
-count from, so both sessions read the constraints before the clock tree is
-taken as built. Every budget then counts from the clock edge at the block's
-clock pin, or at the gate of a generated clock. Input hold and output setup
-therefore read lower than at sign-off, by about the clock latency to the
-block's registers, and input setup and output hold read higher. The
-comparison between model and netlist is unaffected.
-
 The table gives the worst slack in ps of the model and of the netlist, from
-``make views-check`` on the routed databases of release 1.0 (commit ``8d417ea``). No model
-is more optimistic than its netlist by more than 5.6 ps.
+``make views-check`` on the release 1.0 layouts. No model is more optimistic
+than its netlist by more than 5.6 ps.
 
-==============  =======  ======  ===============  ===============  ===============  =============
+==============  =======  ======  ===============  ===============  ===============  ===============
 Level           Mode     Corner  Input setup      Input hold       Output setup     Output hold
-==============  =======  ======  ===============  ===============  ===============  =============
-``vrs_tile``    func     SS      213.7 / 213.6    -112.0 / -111.5  -94.6 / -93.7    253.5 / 253.2
-``vrs_tile``    func     TT      238.3 / 238.2    -88.0 / -87.5    15.0 / 15.9      174.8 / 174.4
-``vrs_tile``    func     FF      249.7 / 249.7    -77.2 / -76.5    76.7 / 77.6      131.0 / 130.5
-``vrs_tile``    capture  SS      213.7 / 213.6    -112.0 / -111.5  -94.6 / -93.7    253.5 / 253.2
-``vrs_tile``    capture  TT      238.3 / 238.2    -88.0 / -87.5    15.0 / 15.9      174.8 / 174.4
-``vrs_tile``    capture  FF      249.7 / 249.7    -77.2 / -76.5    76.7 / 77.6      131.0 / 130.5
-``vrs_tile``    shift    SS      2825.2 / 2825.0  -112.0 / -111.5  2539.7 / 2540.5  253.5 / 253.2
-``vrs_tile``    shift    TT      2883.8 / 2883.4  -88.0 / -87.5    2676.1 / 2677.0  174.8 / 174.4
-``vrs_tile``    shift    FF      2914.2 / 2913.8  -77.2 / -76.5    2751.2 / 2752.0  131.0 / 130.5
-``huchen_vrs``  func     SS      185.2 / 185.7    -223.9 / -223.9  -253.9 / -253.5  138.6 / 141.0
-``huchen_vrs``  func     TT      367.0 / 367.0    -181.9 / -181.8  -91.8 / -91.3    89.7 / 92.9
-``huchen_vrs``  func     FF      370.5 / 370.5    -161.6 / -161.5  -2.4 / -2.0      62.0 / 65.4
-``huchen_vrs``  capture  SS      185.2 / 185.7    -223.9 / -223.9  -253.9 / -253.5  138.6 / 141.0
-``huchen_vrs``  capture  TT      367.0 / 367.0    -181.9 / -181.8  -91.8 / -91.3    89.7 / 92.9
-``huchen_vrs``  capture  FF      370.5 / 370.5    -161.6 / -161.5  -2.4 / -2.0      62.0 / 65.4
-``huchen_vrs``  shift    SS      790.2 / 784.6    -86.5 / -86.6    2326.3 / 2320.8  138.6 / 141.0
-``huchen_vrs``  shift    TT      934.8 / 931.5    -74.4 / -74.6    2507.3 / 2502.6  89.7 / 92.9
-``huchen_vrs``  shift    FF      1012.3 / 1010.1  -69.1 / -69.2    2602.2 / 2598.2  62.0 / 65.4
-==============  =======  ======  ===============  ===============  ===============  =============
+==============  =======  ======  ===============  ===============  ===============  ===============
+``vrs_tile``    func     SS      51.5 / 51.4      23.0 / 23.5      40.4 / 41.3      91.3 / 91.0
+``vrs_tile``    func     TT      118.8 / 118.7    12.7 / 13.2      115.7 / 116.6    55.3 / 54.9
+``vrs_tile``    func     FF      152.3 / 152.3    4.5 / 5.2        158.4 / 159.3    33.6 / 33.1
+``vrs_tile``    capture  SS      51.5 / 51.4      23.0 / 23.5      40.4 / 41.3      91.3 / 91.0
+``vrs_tile``    capture  TT      118.8 / 118.7    12.7 / 13.2      115.7 / 116.6    55.3 / 54.9
+``vrs_tile``    capture  FF      152.3 / 152.3    4.5 / 5.2        158.4 / 159.3    33.6 / 33.1
+``vrs_tile``    shift    SS      2663.0 / 2662.8  23.0 / 23.5      2674.7 / 2675.5  91.3 / 91.0
+``vrs_tile``    shift    TT      2764.3 / 2763.9  12.7 / 13.2      2776.8 / 2777.7  55.3 / 54.9
+``vrs_tile``    shift    FF      2816.8 / 2816.4  4.5 / 5.2        2832.9 / 2833.7  33.6 / 33.1
+``huchen_vrs``  func     SS      38.0 / 38.1      46.0 / 51.1      21.1 / 21.5      59.2 / 73.6
+``huchen_vrs``  func     TT      122.3 / 122.3    21.0 / 29.7      119.7 / 120.2    29.5 / 42.1
+``huchen_vrs``  func     FF      166.6 / 166.6    7.1 / 15.5       174.6 / 175.0    11.9 / 23.3
+``huchen_vrs``  capture  SS      38.0 / 38.1      46.0 / 51.1      21.1 / 21.5      59.2 / 73.6
+``huchen_vrs``  capture  TT      122.3 / 122.3    21.0 / 29.7      119.7 / 120.2    29.5 / 42.1
+``huchen_vrs``  capture  FF      166.6 / 166.6    7.1 / 15.5       174.6 / 175.0    11.9 / 23.3
+``huchen_vrs``  shift    SS      790.2 / 784.6    44.6 / 50.7      2459.3 / 2460.0  59.2 / 73.6
+``huchen_vrs``  shift    TT      934.8 / 931.5    21.0 / 29.9      2609.7 / 2610.0  29.5 / 42.1
+``huchen_vrs``  shift    FF      1012.3 / 1010.1  7.1 / 15.5       2687.4 / 2687.8  11.9 / 23.3
+==============  =======  ======  ===============  ===============  ===============  ===============
 
 The top's worst input setup in shift is the bound on ``rst_n``, where the model
-reads up to 5.6 ps high. The top's shift outputs read about 4 ps high, because
-the model counts more of the insertion up to a group gate as common to launch
-and capture than the netlist does.
+reads up to 5.6 ps high. Ports timed on a clock generated inside the top read
+low in the model, which sets the top's worst hold figures, by up to 14.4 ps at
+the outputs (an AXI4-Lite output at SS) and 8.7 ps at the inputs. The model's
+arc from ``clk`` to a generated clock's pin holds the insertion up to the gate
+with the derate of its session already in it, and a session with the mode's
+derates derates it once more. No clock path outside the port cancels that,
+because the budgets count from a number.
 
 The models were checked in the layout tool's timer. Of other timers only
-OpenSTA was tried, on the top's shift model at SS. It reads the model with a
+OpenSTA was tried, on the top's shift model at SS with the earlier constraints
+that read the sign-off's helper. It reads the model with a
 warning for each arc that starts at a clock pin, since those pins are outputs,
 and gives the same slack at ``scan_out[30]`` within 0.1 ps.
+
+Constraints check
+~~~~~~~~~~~~~~~~~
+
+``make views-check`` also times each level in each mode and corner on its
+final netlist and that corner's parasitics with the project's own
+``constraints/<level>_<mode>.sdc``, with the tree taken as built, and compares
+every port's worst setup and hold slack with those under the view's
+constraints. It writes ``build/views/sdc_check.txt`` and fails where a port's
+slacks differ by more than 0.5 ps, where a port is timed in one session only,
+or where a file is missing.
+
+The project's session gives no reconvergence credit. With a reference
+register, the timer would credit the clock path that it shares with a port
+register, which a number cannot carry, so the view's constraints are
+pessimistic by that credit and never optimistic. The table gives the largest
+difference of any port, from ``make views-check`` on the release 1.0 layouts.
+
+==============  =======  ======  ==========
+Level           Modes    Corner  Difference
+==============  =======  ======  ==========
+``vrs_tile``    all      SS      0.01 ps
+``vrs_tile``    all      TT      0.04 ps
+``vrs_tile``    all      FF      0.04 ps
+``huchen_vrs``  all      SS      0.05 ps
+``huchen_vrs``  all      TT      0.05 ps
+``huchen_vrs``  all      FF      0.05 ps
+==============  =======  ======  ==========
+
+To try the check on other view constraints, point ``VIEWS_CHECK_SDCS`` at a
+folder that holds a copy of the ``sdc`` folders, with ``VIEWS_CHECK_OUT``,
+``VIEWS_CHECK_REPORT`` and ``VIEWS_SDC_REPORT`` in a folder of their own. With
+the ``-max`` delay of ``scan_in[32]`` raised by 20 ps in
+``huchen_vrs_shift_SS.sdc``, and ``VIEWS_LEVELS=huchen_vrs VIEWS_MODES=shift
+VIEWS_CORNERS=SS``, the model check still passes and this check fails with
+``FAIL huchen_vrs shift SS scan_in[32] setup: view 2631.8 ps, own 2651.7 ps,
+-20.0 ps apart``.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +247,28 @@ What the models leave out
   to one core period with the clock latency ignored, so their setup arcs hold
   the path and the register's setup time alone. Timed against a clock, they
   are pessimistic by the latency.
+
+Views of another release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later release of the top is built in a folder of its own, with the same
+file names as ``build/huchen_vrs/`` (``final.odb``, ``final.def``, ``final.v``
+and ``final.gds``), and its views go into a folder of their own. ``VIEWS_TOP``
+names the top's folder, and the tile's views are rebuilt from
+``build/vrs_tile/``. For release 1.1 in ``build/huchen_vrs_eco/``::
+
+    make views views-check VIEWS=build/views_1.1 VIEWS_WORK=build/views_1.1_work \
+      VIEWS_TOP=build/huchen_vrs_eco
+    make views-compare VIEWS_BASE=build/views VIEWS=build/views_1.1
+
+``make views-compare`` fails if the top's LEF pins (names, directions, uses,
+layers and shapes), ``huchen_vrs_tbuf_pins.csv`` or ``vrs_tile_tbuf_pins.txt``
+differ between the two folders, and prints the first differences. Built from a
+copy of the release 1.0 top, the second folder came out the same as
+``build/views/`` file for file (``diff -r``), and the comparison passed. On a
+copy of it with the pin of ``tbuf0_rd_data[0]`` moved 0.072 um east, it failed
+with ``FAIL huchen_vrs LEF: pin tbuf0_rd_data[0] shapes M3 RECT 7.272 173.04
+7.29 173.34 against M3 RECT 7.344 173.04 7.362 173.34``.
 
 Placement and pins
 ------------------

@@ -1,7 +1,7 @@
 # Abstract of a level's final stage
 
 source flow/$::env(FLOW)/setup.tcl
-open_stage $build/final.odb $flow_sdc
+open_stage $::env(DATABASE) $flow_sdc
 
 # Keep the supply pins on the supply pin layer alone. The rail and strap ends
 # at the die edge are pin shapes in the database too, and a parent must not

@@ -2,7 +2,13 @@
 
 source flow/$::env(FLOW)/setup.tcl
 set corner $::env(CORNER)
-open_stage $build/final.odb $flow_sdc
+
+# Open the final stage, or the database that DATABASE names
+set database $build/final.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+open_stage $database $flow_sdc
 
 # Extract with the kit's one set of rules, which serves every corner. The
 # database is not saved, since extraction drops the router's patches.

@@ -3,9 +3,14 @@
 
 import argparse
 import csv
+import mmap
 import re
 import sys
 from pathlib import Path
+
+# The views must stand alone, so none may name the sign-off's own files
+FORBIDDEN = b"/opt/signoff"
+REPORTS = {"model_check.txt", "sdc_check.txt"}
 
 KINDS = [
     (r"(?P<level>\w+)/gds/(?P=level)\.gds", "layout"),
@@ -13,8 +18,8 @@ KINDS = [
     (r"(?P<level>\w+)/lib/(?P=level)_(?P<mode>[a-z]+)_(?P<corner>[A-Z]+)\.lib", "timing model"),
     (r"(?P<level>\w+)/netlist/(?P=level)\.v", "netlist"),
     (r"(?P<level>\w+)/spef/(?P=level)_(?P<corner>[A-Z]+)\.spef", "parasitics"),
-    (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)_model\.sdc", "constraints for the model"),
-    (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)\.sdc", "constraints"),
+    (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)_model_(?P<corner>[A-Z]+)\.sdc", "constraints for the model"),
+    (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)_(?P<corner>[A-Z]+)\.sdc", "constraints"),
     (r"(?P<level>\w+)/(?P=level)_tbuf_pins\.(csv|txt)", "tile-buffer pin order"),
 ]
 
@@ -28,6 +33,13 @@ def classify(path):
     return None
 
 
+def names_forbidden(path):
+    if path.stat().st_size == 0:
+        return False
+    with open(path, "rb") as file, mmap.mmap(file.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        return data.find(FORBIDDEN) >= 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="List every hand-off view with its level, kind, mode and corner")
     parser.add_argument("--root", required=True)
@@ -38,7 +50,7 @@ def main():
     root = Path(args.root)
     expected = {str(Path(name).relative_to(root)) for name in args.files}
     present = {str(path.relative_to(root)) for path in root.rglob("*") if path.is_file()}
-    present -= {Path(args.output).name, "model_check.txt"}
+    present -= {Path(args.output).name} | REPORTS
 
     failures = []
     for name in sorted(expected):
@@ -46,6 +58,8 @@ def main():
             failures.append(f"missing {name}")
         elif (root / name).stat().st_size == 0:
             failures.append(f"empty {name}")
+        elif names_forbidden(root / name):
+            failures.append(f"{name} names {FORBIDDEN.decode()}")
     for name in sorted(present - expected):
         failures.append(f"not a view of this build: {name}")
     rows = []
@@ -67,7 +81,7 @@ def main():
     for level in sorted({row[1] for row in rows}):
         count = sum(1 for row in rows if row[1] == level)
         print(f"manifest: {level}: {count} files")
-    print(f"manifest: {len(rows)} files listed in {args.output}")
+    print(f"manifest: {len(rows)} files listed in {args.output}, none names {FORBIDDEN.decode()}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ if {$level eq "huchen_vrs"} {
 
 # Open the final database with one corner loaded, since with several the
 # fast model takes the slow clock-to-output
-open_stage $build/final.odb $sdc
+open_stage $::env(DATABASE) $sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -47,10 +47,10 @@ def main():
     lines = [
         "Model check: worst port slacks of each timing model against its final netlist",
         f"Build: {build_name()}",
-        "Each figure is the worst slack in ps over the block's data inputs or outputs, with the mode's",
-        "constraints. Budgets count from the clock edge at the block's clock pin, or at the gate of a",
-        "generated clock, in both sessions. A model fails where it is more optimistic than its netlist",
-        f"by more than {args.limit:.1f} ps, and where a figure is missing.",
+        "Each figure is the worst slack in ps over the block's data inputs or outputs, with the view's",
+        "constraints of the mode and corner, whose budgets count from the mean clock arrival at the",
+        "registers in both sessions. A model fails where it is more optimistic than its netlist by more",
+        f"than {args.limit:.1f} ps, and where a figure is missing.",
         "",
         f"{'level':<11}{'mode':<9}{'corner':<8}"
         + "".join(f"{label + ' model/netlist':>28}" for _, label in FIGURES) + f"{'most optimistic':>17}",

@@ -27,9 +27,16 @@ if {$source eq "model"} {
   read_spef $::env(SPEF)
 }
 
-# Read the mode's constraints before any tree is taken as built, so that in
-# both sessions the budgets count from the clock edges at the block's pins
-# and not from a register that the model does not have
+# Read the project's own constraints with the tree taken as built, so that
+# their budgets count from a reference register, and record its arrivals.
+# Give no reconvergence credit, which a reference pin would take from the
+# clock path that it shares with the launching register.
+if {[info exists ::env(REFERENCE)]} {
+  source flow/views/port_delays.tcl
+  port_delays::start
+  set ::clock_tree_built 1
+  sta::set_crpr_enabled 0
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -56,3 +63,24 @@ set channel [open $::env(OUT) w]
 puts $channel "level\tmode\tcorner\tsource\tinput_setup_ps\tinput_hold_ps\toutput_setup_ps\toutput_hold_ps"
 puts $channel $line
 close $channel
+
+# Write each port's worst setup and hold slack, "none" where no path is timed
+if {[info exists ::env(PORTS)]} {
+  set channel [open $::env(PORTS) w]
+  puts $channel "port\tdirection\tsetup_ps\thold_ps"
+  foreach port [concat $inputs $outputs] {
+    set slacks {}
+    foreach side {slack_max slack_min} {
+      set slack [get_property $port $side]
+      lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e9 ? [format %.3f $slack] : "none"}]
+    }
+    puts $channel [join [list [get_full_name $port] [get_property $port direction] {*}$slacks] \t]
+  }
+  close $channel
+  puts "Port slack: [llength [concat $inputs $outputs]] ports in $::env(PORTS)"
+}
+
+if {[info exists ::env(REFERENCE)]} {
+  port_delays::write $::env(REFERENCE)
+  puts "Port slack: [llength $port_delays::calls] port delays and their reference pins in $::env(REFERENCE)"
+}

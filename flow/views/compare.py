@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# Top pins and tile-buffer pin order of two views folders
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SHOWN = 10
+
+
+# Direction, use and shapes of each pin, a shape being its layer, kind and
+# coordinates in um
+def lef_pins(path, design):
+    text = path.read_text()
+    macro = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}", text, re.M | re.S)
+    if not macro:
+        sys.exit(f"compare: {path} has no macro {design}")
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", macro.group(1), re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", body)
+        use = re.search(r"USE (\w+)", body)
+        shapes = []
+        layer = None
+        for statement in body.split(";"):
+            words = statement.split()
+            while words and words[0] in ("PORT", "END"):
+                words = words[1:]
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON"):
+                if layer is None:
+                    sys.exit(f"compare: {path}: pin {name} has a shape before any layer")
+                shapes.append((layer, words[0], tuple(float(value) for value in words[1:] if value != "MASK")))
+        if not shapes:
+            sys.exit(f"compare: {path}: pin {name} has no shape")
+        pins[name] = {"direction": direction.group(1) if direction else "none",
+                      "use": use.group(1) if use else "SIGNAL", "shapes": sorted(shapes)}
+    if not pins:
+        sys.exit(f"compare: {path} has no pins")
+    return pins
+
+
+def count(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+def describe(shapes):
+    text = "; ".join(f"{layer} {kind} {' '.join(f'{value:g}' for value in values)}" for layer, kind, values in shapes[:3])
+    return text + (f"; and {len(shapes) - 3} more" if len(shapes) > 3 else "")
+
+
+def compare_lef(base, views, design, differences):
+    paths = [folder / design / "lef" / f"{design}.lef" for folder in (base, views)]
+    old, new = (lef_pins(path, design) for path in paths)
+    print(f"compare: {design} LEF pins, names, directions, layers and shapes: {len(old)} in {paths[0]}, "
+          f"{len(new)} in {paths[1]}")
+    found = []
+    for name in sorted(set(old) | set(new)):
+        if name not in new:
+            found.append(f"{design} LEF: pin {name} only in {base}")
+        elif name not in old:
+            found.append(f"{design} LEF: pin {name} only in {views}")
+        else:
+            for key in ("direction", "use"):
+                if old[name][key] != new[name][key]:
+                    found.append(f"{design} LEF: pin {name} {key} {old[name][key]} against {new[name][key]}")
+            if old[name]["shapes"] != new[name]["shapes"]:
+                found.append(f"{design} LEF: pin {name} shapes {describe(old[name]['shapes'])} against "
+                             f"{describe(new[name]['shapes'])}")
+    print(f"compare: {design} LEF pins: {count(len(found), 'pin')} {'differs' if len(found) == 1 else 'differ'}")
+    differences += found
+
+
+def compare_lines(base, views, relative, differences):
+    paths = [folder / relative for folder in (base, views)]
+    for path in paths:
+        if not path.is_file():
+            sys.exit(f"compare: {path} is missing")
+    old, new = (path.read_text().splitlines() for path in paths)
+    print(f"compare: {relative}, line by line: {len(old)} lines in {paths[0]}, {len(new)} in {paths[1]}")
+    found = []
+    for number in range(max(len(old), len(new))):
+        before = old[number] if number < len(old) else "(none)"
+        after = new[number] if number < len(new) else "(none)"
+        if before != after:
+            found.append(f"{relative} line {number + 1}: {before} against {after}")
+    print(f"compare: {relative}: {count(len(found), 'line')} {'differs' if len(found) == 1 else 'differ'}")
+    differences += found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the top's LEF pins and the tile-buffer pin order of two views folders")
+    parser.add_argument("--base", required=True, help="views folder of the earlier release")
+    parser.add_argument("--views", required=True, help="views folder to compare with it")
+    parser.add_argument("--design", default="huchen_vrs")
+    parser.add_argument("--tile", default="vrs_tile")
+    args = parser.parse_args()
+
+    base, views = Path(args.base), Path(args.views)
+    for folder in (base, views):
+        if not folder.is_dir():
+            sys.exit(f"compare: no views folder {folder}")
+    differences = []
+    compare_lef(base, views, args.design, differences)
+    compare_lines(base, views, Path(args.design) / f"{args.design}_tbuf_pins.csv", differences)
+    compare_lines(base, views, Path(args.tile) / f"{args.tile}_tbuf_pins.txt", differences)
+
+    for difference in differences[:SHOWN]:
+        print(f"FAIL {difference}")
+    if len(differences) > SHOWN:
+        print(f"... and {len(differences) - SHOWN} more")
+    if differences:
+        sys.exit(f"compare: FAIL, {count(len(differences), 'difference')} between {base} and {views}")
+    print(f"compare: PASS, {base} and {views} have the same top pins and tile-buffer pin order")
+
+
+if __name__ == "__main__":
+    main()
