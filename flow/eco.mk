@@ -1,7 +1,7 @@
 # Release 1.1: combine operation 5 as an ECO on the released top
 
 ECO_SRC := build/eco_src
-ECO_PATCHES ?= eco/rtl.patch
+ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch
 ECO_BASE := $(wildcard rtl/*.sv) tb/huchen_vrs_tb.sv model/vrs_model.py $(wildcard tests/cases/*.memh)
 
 $(call stamp,build/eco_src.inputs,$(ECO_BASE) $(ECO_PATCHES),$(ECO_PATCHES))
@@ -49,7 +49,7 @@ huchen_vrs_eco-eco: $(ECO_TOP)/final.odb
 
 # The patched RTL synthesized as the release's top was, for the equivalence check
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/huchen_vrs_eco.json"))["files"]))')
-$(call stamp,$(ECO_TOP)/synth.inputs,$(ECO_SRC)/patched $(TOP_SDC) $(TOP_VIEWS)/vrs_tile_SS.lib tools/synth.tcl flow/lib/kit.tcl,$(synthesis_settings) $(ECO_RTL))
+$(call stamp,$(ECO_TOP)/synth.inputs,build/eco_src.inputs $(TOP_SDC) $(TOP_VIEWS)/vrs_tile_SS.lib tools/synth.tcl flow/lib/kit.tcl,$(synthesis_settings) $(ECO_RTL))
 
 $(ECO_TOP)/synth.v: $(ECO_SRC)/patched $(ECO_TOP)/synth.inputs
 	$(call synthesize,huchen_vrs,$(ECO_RTL),constraints/huchen_vrs_flow.sdc,rst_n axi_rst_n,vrs_tile,$(TOP_VIEWS)/vrs_tile_SS.lib,$(ECO_TOP)) 2>&1 | tee $(ECO_TOP)/synth.log
