@@ -297,12 +297,14 @@ foreach shape [$tile_master getObstructions] {
 verdict layers:tile [expr {$highest <= [layer_level $target(tile_top_layer)]}] \
   "the tile's pins and obstructions reach routing level $highest, $target(tile_top_layer) is [layer_level $target(tile_top_layer)]"
 set signal_above {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $target(top_layer)]} {
       lappend signal_above [$net getName]
       break
