@@ -64,3 +64,44 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/stream.inputs
 .PHONY: huchen_vrs_eco-synth huchen_vrs_eco-finish
 huchen_vrs_eco-synth: $(ECO_TOP)/synth.v
 huchen_vrs_eco-finish: $(ECO_TOP)/final.gds
+
+# Floorplan check of the ECO layout: channels, orientations, pin sides and order
+$(ECO_TOP)/final.checked: $(ECO_TOP)/final.def scripts/check_top_floorplan.tcl $(TOP_SETUP)
+	env CHECK_DEF=$(ECO_TOP)/final.def $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(ECO_TOP)/check.log
+	touch $@
+
+# Picture of the ECO layout
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/image.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/final.def IMAGE=$@ IMAGE_WIDTH=760 $(OPENROAD) flow/top/image.tcl
+
+# Sign-off of the ECO layout, and of its power in shift mode; it judges and
+# builds nothing, so it runs on every call
+huchen_vrs_eco-signoff: $(ECO_SRC)/patched $(ECO_TOP)/synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+	signoff run signoff/huchen_vrs_eco.toml -j $(THREADS) --out build/signoff/huchen_vrs_eco
+	signoff run signoff/huchen_vrs_eco_shift.toml --only power,ir,faults -j $(THREADS) --out build/signoff/huchen_vrs_eco_shift
+
+# Hand-off views of release 1.1, their checks, and their pins against 1.0's
+ECO_VIEWS := build/views_1.1
+eco-views:
+	$(MAKE) views views-check VIEWS=$(ECO_VIEWS) VIEWS_WORK=build/views_1.1_work VIEWS_TOP=$(ECO_TOP)
+	$(MAKE) views-compare VIEWS_BASE=build/views VIEWS=$(ECO_VIEWS)
+
+# Own checks of the ECO layout, the tile's being release 1.0's
+eco-own-checks:
+	$(MAKE) own-checks OWN=build/own_eco OWN_TOP=$(ECO_TOP) OWN_DESIGN=designs/huchen_vrs_eco.json \
+	  OWN_IR_MODES=func:vrs_tile:huchen_vrs_eco,shift:vrs_tile_shift:huchen_vrs_eco_shift
+
+# Release 1.1 from a clean checkout: the tile and its sign-off, the released
+# top, the ECO with its sign-off, the views of both releases and the own checks
+.PHONY: huchen_vrs_eco-signoff huchen_vrs_eco-check eco-views eco-own-checks eco-release eco-signoff
+huchen_vrs_eco-check: $(ECO_TOP)/final.checked
+eco-release:
+	$(MAKE) huchen_vrs_eco-finish huchen_vrs_eco-check $(ECO_TOP)/final.png huchen_vrs_eco-signoff
+	$(MAKE) eco-views
+	$(MAKE) eco-own-checks
+
+eco-signoff:
+	$(MAKE) vrs_tile vrs_tile-route vrs_tile-eco vrs_tile-views vrs_tile-finish vrs_tile-signoff
+	$(MAKE) huchen_vrs huchen_vrs-route huchen_vrs-eco huchen_vrs-finish
+	$(MAKE) views views-check
+	$(MAKE) eco-release

@@ -15,6 +15,7 @@ OWN_TILE_SPEF ?= $(OWN_TILE)/final.spef
 OWN_TOP_SPEF ?= $(OWN_TOP)/final.spef
 OWN_TILE_LEF ?= $(OWN_TILE)/vrs_tile.lef
 OWN_SIGNOFF ?= build/signoff
+OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
 OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat
 
@@ -49,7 +50,7 @@ own-scan-mutant:
 # Control outputs after a minimum reset from an unknown state, RTL and synthesized netlist
 own-reset:
 	mkdir -p $(OWN)/reset
-	python3 scripts/reset_x_check.py --design design.json --netlist $(OWN_TOP_SYNTH) --tile $(OWN_TILE_SYNTH) \
+	python3 scripts/reset_x_check.py --design $(OWN_DESIGN) --netlist $(OWN_TOP_SYNTH) --tile $(OWN_TILE_SYNTH) \
 	  --out $(OWN)/reset --simulate '$(simulate_rtl)' --gate-simulate '$(simulate_gates)' 2>&1 | tee $(OWN)/reset.log
 
 # Chain count, lengths, balance and coverage of both levels

@@ -217,3 +217,45 @@ VSS = [
   ["M9", 297.200, 150.000],
   ["M9", 290.400, 150.000],
 ]
+
+# The ECO's targets on the frozen figures. The edit is 101 cells: the
+# operation 5 decode (3), the zero draw fields (2), a nonzero test for each
+# of the 32 fields and a rate cell for each of the 64 rate bits. Repair may
+# add buffers on the two decode nets, which carry 32 and 64 loads across the
+# entry registers, and on the wires from the descriptor registers: up to 9.
+# Routed again are the 101 new nets, the 64 released rate nets whose loads
+# move, the 3 operation and 68 descriptor register outputs that gain loads,
+# and one net for each repair buffer. No released cell moves or goes.
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 245
+
+# Faults of the ECO
+[[fault]]
+name = "eco_op5_passthrough"
+patch = "tests/cases/faults/eco_op5_passthrough.patch"
+fails = "bench:run/test=cases,cases=cases"
+release = true
+
+[[fault]]
+name = "eco_operation_register_cut"
+build = "python3 tests/cases/faults/cut_register_output.py build/huchen_vrs/final.v build/huchen_vrs/final.v"
+command = "make huchen_vrs_eco-edits"
+says = "eco: FAIL rate bit"
+needs = ["build/huchen_vrs/final.v"]
