@@ -18,6 +18,16 @@ constraints against the project's own, as described under Model check and
 Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
+The views of release 1.1 come from the ECO's top (``build/huchen_vrs_eco/``)
+and the unchanged tile, through the same rules, into ``build/views_1.1/``:
+``make eco-views`` builds and checks them, then runs ``make views-compare``,
+which fails if the top's LEF pins (names, directions, layers and shapes) or
+either tile-buffer pin order differ from release 1.0's in ``build/views/``.
+The ECO keeps every pin, so you can swap the releases' views without touching
+the floorplan that holds the block. The figures in the tables below are
+release 1.0's. Those of release 1.1 are in ``build/views_1.1/model_check.txt``
+and ``sdc_check.txt``, and the record of the ECO gives their worst cases.
+
 =========================  =======================================================  ==========================
 View                       File under ``build/views/``                              One for each
 =========================  =======================================================  ==========================

@@ -42,7 +42,10 @@ Run                     What it checks
 ``+test=reset_both``    Both resets together and overlapping.
 ``+test=registers``     Every register, strobes, errors, and counter events
                         meeting reads and clears.
-``+test=cases``         The reference model's directed cases.
+``+test=cases``         The reference model's directed cases. From release
+                        1.1 it also drives combine operations 5, 6 and 7
+                        through the design at all 256 draw and region code
+                        pairs each, and fails if a pair is missing.
 ``+test=shift_power``   Random scan data at the shift clock, for shift
                         power.
 ======================  ==================================================
@@ -73,6 +76,16 @@ at the ports:
 - A stuck bit in the comparison of the return queue's room for its fourth
   entry in ``vrs_writeback``. The ready rule never lets a color arrive while
   three are queued, so the comparison is not reached.
+
+Logic without function
+~~~~~~~~~~~~~~~~~~~~~~
+
+The return queue's room comparison for its fourth entry in ``vrs_writeback``
+serves no function: ``shd_ret_ready`` already stops every color that would
+need it, and the surviving mutant above shows that no input reaches it. It is
+to be removed at the next base-layer revision of the tile. The tile of
+releases 1.0 and 1.1 keeps it, because release 1.1 changes only the top's
+metal and cells around the combiner.
 
 Own checks
 ----------
@@ -280,3 +293,60 @@ sign-off traces the GDS's metal to the cells' pins), a paired-register
 equivalence proof (``make ci`` pairs registers freely), and the own scan
 mutant check (``make own-scan-mutant``), whose case the R-12 fault entry
 plants in every top sign-off run.
+
+Release 1.1
+-----------
+
+Release 1.1 changes ``COMBINE.OP`` 5 by an ECO on the released top. Its
+model, cases and testbench changes are patches in ``eco/``, written from the
+changed text of the Interface document (section Rates) before the RTL patch
+was applied. ``make eco-sources`` copies the released sources to
+``build/eco_src/``, applies the patches in order, and fails unless the
+patched model writes exactly the patched cases.
+
+The bench's scoreboard gives OP 5 its new result, and ``+test=cases`` drives
+OP 5, 6 and 7 through the design at all 256 draw and region code pairs each.
+The random runs reach OP 5 as before, since they pick every operation in
+turn. Run once on the released RTL, the patched bench failed three runs on
+OP 5, as it must:
+
+==============================  ==============================================
+Run                             First error
+==============================  ==============================================
+``+test=random +seed=1``        ``tile 0: request tag cb15 mask 0001 ...,
+                                expected ... mask 0003 ... (op 5, draw 1,
+                                region f)``
+``+test=random +seed=2``        ``tile 2: request tag d466 mask 0001 ...,
+                                expected ... mask 0033 ... (op 5, draw 0,
+                                region 5)``
+``+test=cases``                 ``tile 2: request tag c81f mask 0001 ...,
+                                expected ... mask 0011 ... (op 5, draw 0,
+                                region 1)``
+==============================  ==============================================
+
+With the RTL patch every run passes, and the released bench still passes the
+released RTL. On the patched RTL, coverage is 100% of 389 lines and 152
+branches, and the mutants catch 29 of 30 and 19 of 20 in control logic. The
+draw put no mutant on the new line, so 11 mutants of it were made by hand in a
+scratch copy and run in Verilator: the cases run and both random runs caught
+every one. The survivors are release 1.0's: the tile's return-queue room
+comparison and the lost reset of tile 2's read pointer, both described under
+Coverage and mutants.
+
+The ECO configuration ``signoff/huchen_vrs_eco.toml`` has two faults of its
+own. A patch that takes OP 5 out of the patched combiner fails
+``+test=cases`` (a release fault), and a copy of the released netlist whose
+operation register drives none of its loads makes the edit's generator fail
+(``eco: FAIL rate bit 0: no shared net follows the released combine
+function``). The shift-power configuration plants a raised tile drop to fail
+the IR split of the ECO layout.
+
+Own checks run on the ECO layout with ``make eco-own-checks``, into
+``build/own_eco/``, with the ECO's netlist, DEF, parasitics and sign-off
+reports and the tile of release 1.0. ``make huchen_vrs_eco-check`` runs the
+top's floorplan check on the ECO's final DEF. That check read only placed
+layouts before: on a routed one it stopped at its signal-layer item, which
+now walks each net's wire and was seen to fail on a copy with one wire moved
+to M8.
+
+RUNS11

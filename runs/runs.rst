@@ -7,6 +7,10 @@ synthesis to GDS once and is placed eight times under the top
 routed around the tile's abstract and timing views. Every run of either level
 that reached a stage or failed is listed below in the order in which it was
 made, and each run that decided something has a record after the table.
+The runs of release 1.1's ECO on the released top (``eco-*``) follow those
+of release 1.0, and their record is ``runs/eco_release_1_1.rst``. An ECO row's
+WNS and hold are the ECO stage's own timing of its last round, on the flow
+constraints, and its area is the top's own cells as the stage reports them.
 
 Run table
 ---------
@@ -885,6 +889,183 @@ the table gives the log's figure and the note says so.
      - 0
      - 1,758.4
      - release2_signoff.log. Both levels SIGNOFF PASS, all own checks passed. The final DEFs match the record runs'.
+   * - eco-1
+     - huchen_vrs
+     - ECO stage, first form (before 581ee1c): standard legalizing of the new cells, the router works freely
+     - final
+     - +35.0
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,768.9
+     - eco_run1.log. 106 cells added. The sign-off could not read the netlist: each new cell and its output net had one name.
+   * - eco-2
+     - huchen_vrs
+     - Nets of new cells named with _y
+     - final
+     - +35.0
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,768.9
+     - eco_run2.log. Sign-off frozen, equiv and rtl passed; 295 nets rerouted, 54 of them not in the edit (clk and a clock leaf among them).
+   * - eco-3
+     - huchen_vrs
+     - Every other net held as special wires during detailed routing
+     - detailed route, FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_run3.log. DRT-0073: 8 pins of new cells without access.
+   * - eco-4
+     - huchen_vrs
+     - The 368 nets with M1 to M3 metal over a new cell left free
+     - final
+     - +32.0
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,768.9
+     - eco_run4.log. 27 of the freed nets moved.
+   * - eco-5
+     - huchen_vrs
+     - Own site search clear of held M1 and M2 metal, first form
+     - fill, FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_run5.log. DPL-0033: 30 new cells over released ones, the rows indexed by height while they are split about the tiles.
+   * - eco-6
+     - huchen_vrs
+     - Site search by row level and segment
+     - final
+     - +31.9
+     - 0
+     - +15.5
+     - n/a
+     - 0
+     - 1,769.0
+     - eco_run6.log. Only the edit's nets changed. Sign-off electrical failed: two field nets at 332 and 322 ps of slew (limit 320).
+   * - eco-7
+     - huchen_vrs
+     - Repair rounds on extracted wires, 20% slew margin in every round
+     - final, FAIL
+     - +32.9
+     - 0
+     - +15.6
+     - n/a
+     - 0
+     - n/a
+     - eco_run7.log. Round 2 added 77 buffers; still repairing after three rounds.
+   * - eco-8
+     - huchen_vrs
+     - New cells start at the middle of all cells on their nets (four passes); no margin after round 1
+     - final, FAIL
+     - +31.6
+     - 0
+     - +15.6
+     - n/a
+     - 0
+     - n/a
+     - eco_run8.log. Round 1 -7.0 ps, round 2 added 80 buffers; still repairing after three rounds.
+   * - eco-9
+     - huchen_vrs
+     - Later rounds place and route only the cells they change
+     - final, FAIL
+     - +31.6
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - n/a
+     - eco_run9.log. One or two cells changed in every round; still repairing after four rounds.
+   * - eco-10
+     - huchen_vrs
+     - Design repair on extracted wires only where a limit is broken; one to four start passes (four runs)
+     - final
+     - -20.8 to +31.1
+     - -36.7 to 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,768.7 to 1,774.5
+     - eco_pass1.log to eco_pass4.log. One pass: 76 buffers in round 2. Two: +22.5 ps, 103 cells. Three and four: round 1 short by 7 to 8 ps, which held cells could not mend.
+   * - eco-11
+     - huchen_vrs
+     - Cells that drive released loads start at those loads
+     - final
+     - +31.4
+     - 0
+     - +15.6
+     - n/a
+     - 0
+     - 1,774.5
+     - eco_run10.log. Round 1 +6.5 ps; round 2 added 78 buffers.
+   * - eco-12
+     - huchen_vrs
+     - x2 drive for rate and field cells (scratch build, round 1 only)
+     - final
+     - +30.3
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,772.5
+     - eco_r1.log. Timing repair on the estimates took the x2 cells down to x1 and added 39 buffers.
+   * - eco-13
+     - huchen_vrs
+     - Timing repair on extracted wires only
+     - final
+     - +20.2
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,772.9
+     - eco_run11.log. 107 cells, 3 rounds; ten released nets changed, five released buffers moved by the repair's legalizing.
+   * - eco-14
+     - huchen_vrs
+     - Other nets held before global routing
+     - fill, FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_run12.log. DPL-0033: the placement check counts held special wires over cells.
+   * - eco-15
+     - huchen_vrs
+     - Placement check before the hold
+     - detailed route, FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18
+     - n/a
+     - eco_run13.log. 18 violations on the ten nets of the moved buffers.
+   * - eco-16
+     - huchen_vrs
+     - Released cells locked during repair (581ee1c)
+     - final
+     - +24.3
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - 1,773.0
+     - eco_run14.log. 107 cells added, 135 released and 107 new nets routed, 3 rounds, no other net or cell changed.
+ECO_SIGNOFF_ROWS
 
 Records
 -------
