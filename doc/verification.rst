@@ -249,12 +249,12 @@ both were caught. A whole release run was not made.
 
 The other entries passed with the two commands above (``PASS faults 9 of 9
 items passed`` for the top, ``1 of 1`` for the tile). Before they became
-entries, every bad input was also run by hand, on a damaged copy under
+entries, every bad input was also run on its own, on a damaged copy under
 ``build/own/faults/`` given to the make target through the variables of
 ``scripts/own.mk`` (``OWN_TILE_DEF``, ``OWN_SIGNOFF``, ``OWN_TOP_SPEF``,
 ``OWN_TILE_SPEF``, ``OWN_TOP_SYNTH``, ``OWN_TOP_NETLIST``), and for the
 floorplan checks through their scripts with ``CHECK_DEF`` set to the copy.
-R-1 was also run by hand in the simulator on the RTL, where ``+test=pairs``
+R-1 was also run in the simulator on the RTL, where ``+test=pairs``
 and ``+test=workload`` failed.
 
 Two checks had to be mended to fail on such inputs. The IR split check read
@@ -327,9 +327,9 @@ Run                             First error
 With the RTL patch every run passes, and the released bench still passes the
 released RTL. On the patched RTL, coverage is 100% of 389 lines and 152
 branches, and the mutants catch 29 of 30 and 19 of 20 in control logic. The
-draw put no mutant on the new line, so 11 mutants of it were made by hand in a
-scratch copy and run in Verilator: the cases run and both random runs caught
-every one. The survivors are release 1.0's: the tile's return-queue room
+draw put no mutant on the new line, so 11 mutants of it were written into a
+scratch copy and run in Verilator outside the sign-off: the cases run and both
+random runs caught every one. The survivors are release 1.0's: the tile's return-queue room
 comparison and the lost reset of tile 2's read pointer, both described under
 Coverage and mutants.
 
@@ -349,4 +349,25 @@ layouts before: on a routed one it stopped at its signal-layer item, which
 now walks each net's wire and was seen to fail on a copy with one wire moved
 to M8.
 
-RUNS11
+These runs were made for release 1.1, commit ``d52454f``:
+
+===========================================  ========================================
+Run                                          Result
+===========================================  ========================================
+``make signoff`` on a clean clone: release   Release 1.0 as before: both levels
+1.0 from the RTL to GDS with its sign-off,   ``SIGNOFF PASS``, own checks pass. The
+views and own checks, then                   ECO configuration ``SIGNOFF PASS``, its
+``make eco-release``: the ECO stage, its     shift-power run passes ``power``, ``ir``
+sign-off and shift-power run, the views of   and the IR split fault, the 1.1 views
+1.1 with their checks and pin comparison,    pass both checks and equal 1.0's pins,
+and the own checks of the ECO layout         every own check passes
+``signoff run --release`` on the ECO         ``SIGNOFF PASS``, 32 checks, both ECO
+configuration                                faults caught
+``.ci/run`` on a clean clone, empty home     Passed in 13 min
+===========================================  ========================================
+
+The release check of the sign-off command was made in the working checkout,
+on an ECO layout whose final DEF has the same checksum as the release
+clone's, as have the released top's and the tile's. The clean clone has no
+locked files beside it, so its ``lock`` item is not applicable there. It
+passes in the working checkout.

@@ -31,17 +31,17 @@ operation, draw and region values (16,384 cases). The result is committed as
 the same file. The table lists the 101 cells. A rate net that the released
 logic carries inverted gets the inverted form of its cell.
 
-==========================  ======================  =====  =====================================
-Cells                       Kind                    Count  Function
-==========================  ======================  =====  =====================================
-``eco_combine_op1``         INVx1                   1      operation bit 1, inverted
-``eco_combine_op5``,        NOR3x2, OR3x2           2      OP is 5, and its inverse
-``eco_combine_op5_inverted``
-``eco_combine_draw_*_zero`` AND2x2                  2      draw width and height field are 0
-``eco_combine_field<n>_*``  NAND3x2 or AND3x2       32     field n is nonzero (26), or zero (6)
-``eco_combine_rate<b>``     AO22x2 (low bits)       32     low bit: nonzero test under OP 5
-``eco_combine_rate<b>``     AND2x2 or OR2x2         32     high bit: cleared under OP 5
-==========================  ======================  =====  =====================================
+==============================  =================  =====  =====================================
+Cells                           Kind               Count  Function
+==============================  =================  =====  =====================================
+``eco_combine_op1``             INVx1              1      operation bit 1, inverted
+``eco_combine_op5``             NOR3x2             1      OP is 5
+``eco_combine_op5_inverted``    OR3x2              1      OP is not 5
+``eco_combine_draw_*_zero``     AND2x2             2      draw width and height field are 0
+``eco_combine_field<n>_*``      NAND3x2, AND3x2    32     field n is nonzero (26), or zero (6)
+``eco_combine_rate<b>``         AO22x2             32     low bit: nonzero test under OP 5
+``eco_combine_rate<b>``         AND2x2, OR2x2      32     high bit: cleared under OP 5
+==============================  =================  =====  =====================================
 
 The rate cells sit on the released combiner's paths from the operation
 register to the descriptor buffer, which had about 35 ps of setup slack, so
@@ -92,13 +92,14 @@ Figure              Planned                     Goal       ECO run
 ``nets_rerouted``   236 and one a buffer        245 most   242
 ==================  ==========================  =========  =====================
 
-The ECO run's figures are the sign-off's (run eco-signoff-1). The 107 cells
+The ECO run's figures are the sign-off's, from run eco-signoff-1 and the same in the release run (release-1.1). The 107 cells
 are the 101 of the edit and six buffers that the first round's repair added
 on four nets, and the 242 nets are the 236 of the edit and the buffers' six.
 Two later rounds changed the threshold or size of new cells alone. The
-``[frozen]`` table keeps ports, pins, pin order, outline, clock tree and
-placement of the released top's final DEF, all with 0 changes, and the ECO
-removes no cell, so it needs no ``except`` entry. A comparison of the two
+``[frozen]`` table starts from the released top's final database as its DEF
+(``build/huchen_vrs/final.def``), since the sign-off reads the layout tool's
+databases as DEF. It keeps ports, pins, pin order, outline, clock tree and
+placement, all with 0 changes, and the ECO removes no cell, so it needs no ``except`` entry. A comparison of the two
 final DEFs found no released net with a changed wire beyond the 135 of the
 edit, and no released cell moved or resized.
 
@@ -107,7 +108,8 @@ Timing before and after
 
 The table gives the sign-off's worst slack of each mode and corner, on the
 released top (release run 1.0, ``build/signoff/huchen_vrs``) and on the ECO
-layout (run eco-signoff-1, ``build/signoff/huchen_vrs_eco``). Setup is the
+layout (run eco-signoff-1, ``build/signoff/huchen_vrs_eco``, and the same in
+the release run). Setup is the
 worse of register and output paths, and so is hold.
 
 =======  ======  ==========  ==========  ==========  ==========
