@@ -220,5 +220,11 @@ Not checked
   that the edit reaches. The rest of the top is proved equal to the patched
   RTL by the sign-off's ``equiv`` and ``rtl`` checks, not by the generator.
 - The coupling of the new nets onto the clock trunk was measured, not
-  avoided. Routing the new nets with more spacing from the clock nets was not
-  tried.
+  avoided. Two trials on a scratch build after the release run were not
+  adopted. Keep-outs of 0.1 um about the clock wires on M3 and up overlapped
+  held wires of other nets and left the router 12,462 violations
+  (eco-keepout). Routing the touched nets with double spacing (eco-spacing)
+  lowered the trunk's added capacitance, ``clknet_3_0_0__01153_`` 10.5 fF
+  against 11.6 fF, and gave flat hold at FF +3.9 ps and flat setup at SS
+  +19.4 ps, against +2.3 and +21.7 ps, a gain too small to rebuild the
+  release for.
