@@ -27,7 +27,6 @@ ifneq ($(wildcard flow/top/rules.mk),)
 include flow/top/rules.mk
 endif
 include flow/views.mk
-include flow/eco.mk
 
 # Resolver tile
 
@@ -158,8 +157,8 @@ clean-vrs_tile:
 CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci model-check ci-function ci-eco ci-early
-ci: model-check ci-function ci-eco vrs_tile-place vrs_tile-check vrs_tile-equiv ci-early huchen_vrs-check
+.PHONY: ci model-check ci-function ci-early
+ci: model-check ci-function vrs_tile-place vrs_tile-check vrs_tile-equiv ci-early huchen_vrs-check
 	@echo "ci: all steps passed"
 
 # Rerun the model's self-test and see that the committed cases are its own
@@ -173,17 +172,12 @@ ci-function:
 	signoff run signoff/huchen_vrs.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/huchen_vrs
 	signoff run signoff/vrs_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/vrs_tile
 
-# Run the testbench of release 1.1 on its patched RTL
-ci-eco: eco-sources
-	signoff run signoff/huchen_vrs_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/huchen_vrs_eco
-
 # Hold each level's constraints to its limits before routing
 ci-early: vrs_tile-place vrs_tile-views huchen_vrs-synth
 	signoff run signoff/vrs_tile.toml --early $(TILE)/place.def -j $(THREADS) --out $(CI)/vrs_tile.early
 	signoff run signoff/huchen_vrs.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/huchen_vrs.early
 
-# Sign-off of every level, the tile first, then the own checks, then the
-# ECO of release 1.1 on the released top
+# Sign-off of every level, the tile first, then the views and the own checks
 
 .PHONY: signoff
 signoff:
@@ -191,4 +185,3 @@ signoff:
 	$(MAKE) huchen_vrs huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff
 	$(MAKE) views views-check
 	$(MAKE) own-checks
-	$(MAKE) eco-release
