@@ -49,7 +49,7 @@ $(call stamp,$(TILE)/extract.inputs,$(TILE_SETUP) flow/tile/extract.tcl,$(layout
 $(call stamp,$(TILE)/eco.inputs,$(TILE_SETUP) flow/tile/eco.tcl,$(layout_settings))
 $(call stamp,$(TILE)/views.inputs,$(TILE_SETUP) $(TILE_SDC) flow/tile/views.tcl,$(layout_settings))
 $(call stamp,$(TILE)/report.inputs,$(TILE_SETUP) $(TILE_SDC) flow/tile/report.tcl,$(layout_settings))
-$(call stamp,$(TILE)/check.inputs,$(TILE_SETUP) scripts/check_tile_floorplan.tcl,)
+$(call stamp,$(TILE)/check.inputs,$(TILE_SETUP) scripts/check_tile_floorplan.tcl scripts/check_spares.tcl,)
 $(call stamp,$(TILE)/equiv.inputs,$(TILE_RTL) flow/lib/kit.tcl tools/equiv.mk tools/equiv_job.py,$(equivalence_settings))
 $(call stamp,$(TILE)/stream.inputs,$(KLAYOUT_TECH) $(STREAM_SCRIPT) $(TILE_LEF) $(TILE_GDS),)
 
@@ -120,6 +120,19 @@ $(TILE)/place.checked: $(TILE)/place.odb $(TILE)/check.inputs
 	env CHECK_DEF=$(TILE)/place.def $(OPENROAD) scripts/check_tile_floorplan.tcl 2>&1 | tee $(TILE)/check.log
 	touch $@
 
+# The same check on a copy of the placed tile with one spare moved to the die's
+# corner and another renamed out of its cluster, which must fail on both
+SPARE_FAULT := $(TILE)/spare_fault
+vrs_tile-check-spare-fault: $(TILE)/place.odb
+	mkdir -p $(SPARE_FAULT) && cp $(TILE)/tbuf_pin_order.txt $(SPARE_FAULT)/
+	sed -e 's/^\( *- spare_fetch_1_kit0 [^ ]* + FIXED ( \)[0-9]* [0-9]*/\11080 1080/' \
+	  -e 's/spare_elect_1_kit0/spare_extra_1_kit0/g' $(TILE)/place.def > $(SPARE_FAULT)/place.def
+	if env CHECK_DEF=$(SPARE_FAULT)/place.def $(OPENROAD) scripts/check_tile_floorplan.tcl > $(SPARE_FAULT)/check.log 2>&1; then \
+	  echo "Spare fault: the check passed a tile with a spare out of place"; exit 1; fi
+	grep '^FAIL spares' $(SPARE_FAULT)/check.log
+	test $$(grep -c '^FAIL spares:\(count\|places\)' $(SPARE_FAULT)/check.log) -eq 2
+	echo "Spare fault: the check failed as it must"
+
 # Placed netlist against the RTL
 $(TILE)/equiv/passed: $(TILE)/synth.v $(TILE)/place.odb $(TILE)/equiv.inputs
 	mkdir -p $(TILE)/equiv && rm -f $@
@@ -130,7 +143,8 @@ TILE_VIEWS := $(TILE)/vrs_tile.lef $(foreach corner,SS TT FF,$(TILE)/vrs_tile_$(
   $(TILE)/vrs_tile_tbuf_pins.txt $(TILE)/final.v
 
 .PHONY: vrs_tile vrs_tile-synth vrs_tile-floorplan vrs_tile-place vrs_tile-cts vrs_tile-route vrs_tile-eco
-.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-equiv vrs_tile-signoff clean-vrs_tile
+.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv
+.PHONY: vrs_tile-signoff clean-vrs_tile
 vrs_tile: vrs_tile-place vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check
 vrs_tile-synth: $(TILE)/synth.v
 vrs_tile-floorplan: $(TILE)/floorplan.odb

@@ -288,6 +288,67 @@ half of tile 4, with their registers in the west strip and the spine's west
 end. The north and south strips hold the tile-buffer port buffers, and tile 1's
 and tile 5's shader nets run west in them.
 
+Spare cells
+-----------
+
+Both levels carry spare gates, so that a later fix of a few gates can be made
+in metal alone. The 1.1 edit of the combiner needed about 100 two-input to
+four-input gates within 30 um of the logic that it changed, and no register.
+The spares are therefore gates in the kinds of that edit, grouped in kits of
+17 and placed in clusters beside the logic whose control is most likely to
+change.
+
+=============================  =====  =========================================
+Kit cell                       Count  Use in a fix
+=============================  =====  =========================================
+``NAND2x2``                    3      two-input AND and OR terms
+``NOR2x2``                     3      two-input AND and OR terms
+``AOI22x1``                    2      AND-OR terms and multiplexers, inverted
+``OAI22x1``                    2      OR-AND terms, inverted
+``AO22x2``                     3      multiplexers and AND-OR terms
+``INVx2``                      2      inversion
+``BUFx2``                      2      a load split off a long net
+``TIELOx1``                    1      ties every input of the kit low
+=============================  =====  =========================================
+
+Every kit cell is RVT. A cluster also holds one ``TIEHIx1`` whose output is
+left open, for a fix that needs a constant 1. Each level carries about 2% of
+its placed cells as spare gates. At release 1.0 the tile placed 18,058 cells
+and the top 18,342 of its own, which gives 361 and 367.
+
+=====  ========  =====  ===========  =============================================
+Level  Clusters  Kits   Spare gates  Cluster places
+=====  ========  =====  ===========  =============================================
+Tile   7         21     357          Median place of the registers of
+                                     ``u_block_fetch``, ``u_group_elect`` and
+                                     ``u_request_issue``, and of the west and
+                                     east halves of the registers of
+                                     ``u_group_table`` and of ``u_writeback``,
+                                     three kits each
+Top    9         22     374          Median place of the ``u_desc_in``
+                                     registers, and the spine's middle line
+                                     halfway from the die's west edge to it, four
+                                     kits each; the spine's middle line every
+                                     40 um from x = 60 um to 300 um, two kits
+                                     each
+=====  ========  =====  ===========  =============================================
+
+With the tie cells the tile carries 385 spare cells and the top 405. A cluster
+is placed after the timing-driven global placement and the first repair, when
+the logic it serves has its place. Each cell takes the free site nearest the
+cluster's place with one free site on either side, so that the router can
+reach its pins later. Every spare cell of a cluster must lie within 10 um of
+the cluster's place. A gate that far from its load adds about 10 ps on M2 and
+M3, which a fix in a path with less slack than that can't take. The spare
+cells are do-not-touch and their placement is locked, so that repair leaves
+them where they are, and they take their supply from the rails like every
+other cell. Their outputs are open.
+
+No spare flops are carried. A spare flop would sit on the clock tree, where
+the tree builder can't leave it untouched, and would have to join a scan chain
+to be tested. A change that needs a new register is therefore a base-layer
+change.
+
 Power
 -----
 

@@ -18,6 +18,10 @@ VIEWS_SUPPLY_huchen_vrs := M9
 VIEWS_SIGNAL_LAYERS := M3,M4,M5,M6
 VIEWS_BLOCKS_huchen_vrs := --block vrs_tile:8
 
+# Spare cells that the plan gives each level
+VIEWS_SPARES_vrs_tile := 385
+VIEWS_SPARES_huchen_vrs := 405
+
 VIEWS_CHECK_SCRIPTS := flow/views/port_slack.tcl flow/views/port_delays.tcl flow/views/wrapper.py \
   flow/views/model_check.py flow/views/sdc_check.py
 $(call stamp,$(VIEWS_WORK)/views.inputs,$(filter-out $(VIEWS_CHECK_SCRIPTS) flow/views/compare.py,$(wildcard flow/views/*)) \
@@ -43,6 +47,9 @@ $(VIEWS_WORK)/$(1)_%_views.sdc: constraints/$(1)_%.sdc $(VIEWS_WORK)/views.input
 
 $(VIEWS_WORK)/$(1)_wrapper.v: $(VIEWS)/$(1)/netlist/$(1).v $(VIEWS_WORK)/check.inputs
 	python3 flow/views/wrapper.py --netlist $$< --design $(1) -o $$@
+
+$(VIEWS)/$(1)/$(1)_spares.csv: $(VIEWS_BUILD_$(1))/final.def $(VIEWS_WORK)/views.inputs
+	mkdir -p $$(@D) && python3 flow/views/spares.py --def $$< --expect $(VIEWS_SPARES_$(1)) -o $$@
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 
@@ -121,7 +128,8 @@ VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(VIEWS)/$(level)/gds/$(level).gd
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc \
     $(VIEWS)/$(level)/lib/$(level)_$(mode)_$(corner).lib))) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/huchen_vrs/sdc/huchen_vrs_$(mode)_model_$(corner).sdc)) \
-  $(VIEWS)/huchen_vrs/huchen_vrs_tbuf_pins.csv $(VIEWS)/vrs_tile/vrs_tile_tbuf_pins.txt
+  $(VIEWS)/huchen_vrs/huchen_vrs_tbuf_pins.csv $(VIEWS)/vrs_tile/vrs_tile_tbuf_pins.txt \
+  $(foreach level,$(VIEWS_LEVELS),$(VIEWS)/$(level)/$(level)_spares.csv)
 
 # List every view, and stop if one is missing or names the sign-off's files
 $(VIEWS)/MANIFEST.csv: $(VIEWS_FILES)

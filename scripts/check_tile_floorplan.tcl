@@ -21,6 +21,19 @@ set target(sides) {
   scan_*      south {M3 M5} 0.0 1.0
 }
 
+# Spare cells of the specification's Spare cells section
+set target(spare_kit) {NAND2x2 3 NOR2x2 3 AOI22x1 2 OAI22x1 2 AO22x2 3 INVx2 2 BUFx2 2}
+set target(spare_reach) 10
+set target(spare_clusters) {
+  fetch       {registers u_block_fetch.}        3
+  elect       {registers u_group_elect.}        3
+  issue       {registers u_request_issue.}      3
+  table_west  {registers u_group_table. west}   3
+  table_east  {registers u_group_table. east}   3
+  write_west  {registers u_writeback. west}     3
+  write_east  {registers u_writeback. east}     3
+}
+
 set failures 0
 proc verdict {name ok detail} {
   if {$ok} {
@@ -371,6 +384,10 @@ verdict scan:enable [expr {![llength $logic] && $enabled == [llength $flops]}] \
   "scan_en reaches $enabled of [llength $flops] flops and [expr {[llength $reached] - $enabled}] clock gates, [llength $logic] other pins"
 lassign [control_loads test_mode] reached logic
 verdict scan:test_mode [expr {![llength $logic]}] "test_mode reaches [llength $reached] test enables, [llength $logic] other pins"
+
+# Check the spare clusters
+source scripts/check_spares.tcl
+check_spares
 
 if {$failures} {
   puts "Tile floorplan check: $failures failed"

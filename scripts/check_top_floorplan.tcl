@@ -10,6 +10,21 @@ set target(tbuf_layers) {M3 M5}
 set target(min_tracks) 2
 set target(west_ports) {desc_* s_axi_* scan_in* scan_out* clk rst_n axi_rst_n axi_clk_en test_mode scan_en}
 
+# Spare cells of the specification's Spare cells section
+set target(spare_kit) {NAND2x2 3 NOR2x2 3 AOI22x1 2 OAI22x1 2 AO22x2 3 INVx2 2 BUFx2 2}
+set target(spare_reach) 10
+set target(spare_clusters) {
+  descriptor  {registers u_desc_in.}   4
+  west_end    {spine u_desc_in.}       4
+  spine_60    {spine 60}               2
+  spine_100   {spine 100}              2
+  spine_140   {spine 140}              2
+  spine_180   {spine 180}              2
+  spine_220   {spine 220}              2
+  spine_260   {spine 260}              2
+  spine_300   {spine 300}              2
+}
+
 set failures 0
 proc verdict {name ok detail} {
   if {$ok} {
@@ -351,6 +366,10 @@ foreach {name x0 x1} $spans {
   }
   verdict supply:$name [expr {[llength $held] == 2}] "M7 straps of [join [lsort -unique $held] { and }] within the rows"
 }
+
+# Check the spare clusters
+source scripts/check_spares.tcl
+check_spares
 
 if {$failures} {
   puts "Top floorplan check: $failures failed"

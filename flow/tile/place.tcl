@@ -19,6 +19,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 
+# Add the spare clusters beside the logic that they may serve
+insert_spares $spare_clusters $spare_reach
+
 # Repair setup on placed wires with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup

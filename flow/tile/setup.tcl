@@ -52,6 +52,19 @@ foreach tag {R L SL} {
 set place_density 0.62
 set band_density 0.45
 
+# Spare clusters beside the units whose control is most likely to change:
+# name, place and kits of 17 gates
+set spare_clusters {
+  fetch       {registers u_block_fetch.}        3
+  elect       {registers u_group_elect.}        3
+  issue       {registers u_request_issue.}      3
+  table_west  {registers u_group_table. west}   3
+  table_east  {registers u_group_table. east}   3
+  write_west  {registers u_writeback. west}     3
+  write_east  {registers u_writeback. east}     3
+}
+set spare_reach 10
+
 # Scan
 set scan_chains 4
 set scan_chain_limit 1200

@@ -69,6 +69,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 
+# Add the spare clusters beside the logic that they may serve
+insert_spares $spare_clusters $spare_reach
+
 # Repair setup on placed wires with ideal clocks. Buffer removal is left out,
 # since it also takes away port buffers and leaves ports straight on logic.
 estimate_parasitics -placement

@@ -69,7 +69,7 @@ $(TOP)/cts_%.rpt: $(TOP)/cts.odb $(TOP)/report.inputs
 	env STAGE=cts MODE=$* $(call layout,flow/top/report.tcl) 2>&1 | tee $(TOP)/cts_$*.log
 
 # Floorplan check, bump feed points and picture
-$(TOP)/place.checked: $(TOP)/place.odb scripts/check_top_floorplan.tcl $(TOP_SETUP)
+$(TOP)/place.checked: $(TOP)/place.odb scripts/check_top_floorplan.tcl scripts/check_spares.tcl $(TOP_SETUP)
 	env CHECK_DEF=$(TOP)/place.def $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/check.log
 	touch $@
 

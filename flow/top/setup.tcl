@@ -89,6 +89,18 @@ foreach vt {R L SL} {
 # Placement
 set place_density 0.55
 
+# Spare clusters at the spine's west end, beside the descriptor, combiner
+# and register logic, and along the spine every 40 um: name, place and kits
+# of 17 gates
+set spare_clusters {
+  descriptor  {registers u_desc_in.}   4
+  west_end    {spine u_desc_in.}       4
+}
+for {set x 60} {$x <= 300} {incr x 40} {
+  lappend spare_clusters spine_$x [list spine $x] 2
+}
+set spare_reach 10
+
 # Scan: the top's chains 32 to 35
 set scan_first_chain 32
 set scan_chains 4
