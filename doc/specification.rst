@@ -230,6 +230,18 @@ gates inside the units take ``scan_en`` on their test enable.
 Setup is signed off at SS and hold at SS and FF, with 30 ps setup and 10 ps
 hold uncertainty and 5% derates on cells and nets.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree from SLVT buffers, and the top's tree takes
+each tile's clock pin as a sink that carries the tile's latency of about
+150 ps at SS. Every tree net above the leaf level (a net that drives tree
+cells, clock gates or a tile's clock pin, and no register) is routed with
+twice each layer's spacing. A later metal change can then pass a trunk no
+closer than one free track, so it can't couple onto the trunk and move the
+clock. Nets at the registers keep the normal rule, because they are many and
+short.
+
 Resets
 ~~~~~~
 

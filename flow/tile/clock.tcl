@@ -15,9 +15,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -apply_ndr none \
   {*}[tree_skew_options $clock_skew]
 repair_clock_nets
 detailed_placement
+
+# Keep every net above the leaf level a free track from other wires
+route_trunks_apart clk
 
 # Count the port budgets from the built tree, as the sign-off does
 set ::clock_tree_built 1

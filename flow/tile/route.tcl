@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+puts [trunk_capacitance clk]
 puts [setup_summary "Global route"]
 puts [hold_summary "Global route"]
 check_cell_shares $hold_buffer_limit $slvt_limit

@@ -16,9 +16,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the tile's registers land on the same mean arrival as the top's. Bound the
 # skew to the port registers' window, since the builder otherwise spends it on
 # timing and leaves the tiles' registers over 100 ps early.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tree_skew_options $clock_skew]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+  {*}[tree_skew_options $clock_skew]
 repair_clock_nets
 detailed_placement
+
+# Keep every net above the leaf level a free track from other wires
+route_trunks_apart clk
 
 # Count the port budgets from the built tree, as the sign-off does
 set ::clock_tree_built 1

@@ -26,6 +26,7 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
+puts [trunk_capacitance clk]
 puts [setup_summary Global]
 puts [join [hold_summary Global] \n]
 
