@@ -10,7 +10,8 @@ R-10 from the block-credit budget worked while writing the specification, and
 R-11 and R-12 from a second reading of the plan. The tag path was changed after
 the first layout because of R-14, and R-25 to R-31 come from a review of the
 changed specification by a reviewer who had only the requirements and that
-specification.
+specification. R-32 comes from a mutant that survived the release 1.0 draw,
+and R-33 to R-35 from the review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,39 @@ numbering continues from the table above.
      - The side is derived from the synthesized area with scan flops, 74.79 um
        at 78 entries.
      - Floorplan log and the group-table record
+   * - R-32
+     - The return queue can write a first arrival into its fourth entry
+       (``3'(k) == remaining`` at k = 3). ``shd_ret_ready`` is raised only
+       while two more colors fit, so no color arrives while three stay, and a
+       stuck bit in that comparison survived the top's mutant draw. The logic
+       has no function.
+     - Low
+     - The write is removed at release 2.0's base-layer revision of the tile,
+       with no other RTL change.
+     - ``make proof-writeback`` (k-induction on ``vrs_writeback``: the case
+       never arises); ``make proof-writeback-weakened`` (the proof fails with
+       the ready rule weakened); the top's mutant draw, 30 of 30
+   * - R-33
+     - A functional ECO on release 1.0 needed 107 new cells in the base
+       layers, because the block holds no spare cells.
+     - Medium
+     - Spare kits at both levels, about 2% of each level's cells, in clusters
+       beside the logic most likely to change (Specification, Spare cells).
+     - Floorplan checks ``spares:*``; fault ``tile_spare_moved``; the views'
+       spare lists
+   * - R-34
+     - In release 1.1 the ECO's nets beside the top's clock trunk raised
+       ``clknet_0_clk`` from 16.7 to 18.9 fF, the clock arrived about 8 ps
+       later, and flat hold at FF fell from +6.0 to +2.3 ps at
+       ``desc_data[20]``.
+     - Medium
+     - Every clock net above the leaf level is routed at twice the spacing
+       at both levels, set by query in the clock stage (Specification, Clock
+       trees).
+     - Trunk capacitance at global route in the route logs; flat timing
+   * - R-35
+     - The results table of release 1.1 gives no placed-cell count.
+     - Low
+     - The release 2.0 table gives the placed cells of each level with and
+       without spares.
+     - README

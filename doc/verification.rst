@@ -75,17 +75,32 @@ at the ports:
   low, which has no meaning.
 - A stuck bit in the comparison of the return queue's room for its fourth
   entry in ``vrs_writeback``. The ready rule never lets a color arrive while
-  three are queued, so the comparison is not reached.
+  three are queued, so the comparison is not reached. Release 2.0 removes
+  that logic (Logic without function below).
 
 Logic without function
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The return queue's room comparison for its fourth entry in ``vrs_writeback``
-serves no function: ``shd_ret_ready`` already stops every color that would
-need it, and the surviving mutant above shows that no input reaches it. It is
-to be removed at the next base-layer revision of the tile. The tile of
-releases 1.0 and 1.1 keeps it, because release 1.1 changes only the top's
-metal and cells around the combiner.
+The return queue's write of a first arrival into its fourth entry in
+``vrs_writeback`` served no function, and release 2.0 removes it (design
+review R-32). ``make proof-writeback`` proves by k-induction on
+``vrs_writeback`` alone that no color arrives while three colors stay in the
+queue. The proof assumes reset in the first cycle, the shader's rule of the
+Interface document, section Returns, and the tile buffer's credit rule of
+section Tile-buffer writes. The credit rule is needed, because eight credits
+more than writes wrap the credit count to zero, and the queue then stops
+draining with three colors in it. Three invariants are asserted with the
+property: the queue holds at most four colors, the credits and the
+outstanding writes add up to ``WRITE_CREDITS``, and while ready is high at
+most two colors stay after the cycle's drains and arrivals.
+
+``make proof-writeback-weakened`` runs the same proof on a copy whose ready
+rule rises while only one more color fits. It must fail, and it does, with a
+counterexample of the property at step 13 after eight writes without a
+returned credit. Only a proof that ends in PASS by induction passes, and an
+unknown or timed-out run fails. Each run takes a few seconds, and both are in
+``make ci``. The proof passed on the RTL before the removal and passes after
+it.
 
 Own checks
 ----------
