@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Top pins and tile-buffer pin order of two views folders
+# Pins and tile-buffer pin order of two views folders
 
 import argparse
 import re
@@ -92,7 +92,7 @@ def compare_lines(base, views, relative, differences):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the top's LEF pins and the tile-buffer pin order of two views folders")
+    parser = argparse.ArgumentParser(description="Compare both levels' LEF pins and the tile-buffer pin order of two views folders")
     parser.add_argument("--base", required=True, help="views folder of the earlier release")
     parser.add_argument("--views", required=True, help="views folder to compare with it")
     parser.add_argument("--design", default="huchen_vrs")
@@ -105,6 +105,7 @@ def main():
             sys.exit(f"compare: no views folder {folder}")
     differences = []
     compare_lef(base, views, args.design, differences)
+    compare_lef(base, views, args.tile, differences)
     compare_lines(base, views, Path(args.design) / f"{args.design}_tbuf_pins.csv", differences)
     compare_lines(base, views, Path(args.tile) / f"{args.tile}_tbuf_pins.txt", differences)
 
@@ -114,7 +115,7 @@ def main():
         print(f"... and {len(differences) - SHOWN} more")
     if differences:
         sys.exit(f"compare: FAIL, {count(len(differences), 'difference')} between {base} and {views}")
-    print(f"compare: PASS, {base} and {views} have the same top pins and tile-buffer pin order")
+    print(f"compare: PASS, {base} and {views} have the same pins at both levels and tile-buffer pin order")
 
 
 if __name__ == "__main__":

@@ -21,6 +21,7 @@ KINDS = [
     (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)_model_(?P<corner>[A-Z]+)\.sdc", "constraints for the model"),
     (r"(?P<level>\w+)/sdc/(?P=level)_(?P<mode>[a-z]+)_(?P<corner>[A-Z]+)\.sdc", "constraints"),
     (r"(?P<level>\w+)/(?P=level)_tbuf_pins\.(csv|txt)", "tile-buffer pin order"),
+    (r"(?P<level>\w+)/(?P=level)_spares\.csv", "spare cells"),
 ]
 
 
