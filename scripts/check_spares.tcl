@@ -9,7 +9,9 @@ proc check_spares {} {
   set dbu [$block getDbUnitsPerMicron]
 
   # Compare the flow's settings with the plan
-  verdict spares:settings [expr {$::spare_kit eq $target(spare_kit) && $::spare_clusters eq $target(spare_clusters) \
+  set plan [lmap item $::spare_clusters { concat {*}$item }]
+  set planned [lmap item $target(spare_clusters) { concat {*}$item }]
+  verdict spares:settings [expr {[concat {*}$::spare_kit] eq [concat {*}$target(spare_kit)] && $plan eq $planned \
     && $::spare_reach <= $target(spare_reach)}] \
     "[expr {[llength $::spare_clusters] / 3}] clusters, reach $::spare_reach um"
 

@@ -263,6 +263,13 @@ command = "make own-scan"
 says = "chain unloads failed"
 needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v"]
 
+# Operation 5 of release 1.1 taken out of the combiner
+[[fault]]
+name = "op5_passthrough"
+patch = "tests/cases/faults/op5_passthrough.patch"
+fails = "bench:run/test=cases"
+release = true
+
 [[fault]]
 name = "review_r1_return_ready_stuck"
 patch = "tests/cases/faults/return_ready_stuck.patch"

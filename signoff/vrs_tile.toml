@@ -73,6 +73,13 @@ command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
 says = "FAIL pins:sides"
 needs = ["build/vrs_tile/place.def"]
 
+[[fault]]
+name = "tile_spare_moved"
+build = "python3 tests/cases/faults/move_in_def.py build/vrs_tile/place.def build/vrs_tile/place.def --component spare_fetch_1_kit0 --by -40 0"
+command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
+says = "FAIL spares:places"
+needs = ["build/vrs_tile/place.def"]
+
 # Finding R-14: tags dropped while one tag entry is still free
 [[fault]]
 name = "review_r14_tag_drop"
