@@ -58,6 +58,7 @@ proc insert_spares {plan reach} {
     lassign [spare_place $rule] x y
     incr count [llength [insert_spare_cluster $name $x $y $kits $reach]]
   }
+  global_connect
   puts "Spares: $count cells in [expr {[llength $plan] / 3}] clusters"
 }
 
@@ -149,19 +150,6 @@ proc place_spare {inst x y reach} {
   lset ::spare_rows $index 5 $gaps
 }
 
-# Connect a cell's supply pins to the rails
-proc connect_supply {inst} {
-  set block [ord::get_db_block]
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type eq "POWER"} {
-      $iterm connect [$block findNet VDD]
-    } elseif {$type eq "GROUND"} {
-      $iterm connect [$block findNet VSS]
-    }
-  }
-}
-
 # Insert a cluster of spare kits at a place given in database units, each
 # cell within a reach given in microns. Every input is tied low through its
 # kit's tie cell and every output is left open. The cells are do-not-touch
@@ -194,7 +182,6 @@ proc insert_spare_cluster {name x y kits reach_um} {
   }
   lappend cells [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1$::spare_suffix] spare_${name}_tie_high]
   foreach inst $cells {
-    connect_supply $inst
     place_spare $inst $x $y $reach
     $inst setDoNotTouch 1
   }

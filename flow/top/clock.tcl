@@ -15,8 +15,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 # carries the tile's own tree from its Liberty view (max_clock_tree_path), so
 # the tile's registers land on the same mean arrival as the top's. Bound the
 # skew to the port registers' window, since the builder otherwise spends it on
-# timing and leaves the tiles' registers over 100 ps early.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+# timing and leaves the tiles' registers over 100 ps early. The top's own
+# register clock pins carry top_register_lag as latency, which the builder
+# builds as skew and then takes off.
+set top_clock_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend top_clock_pins $pin
+  }
+}
+set_clock_latency $top_register_lag $top_clock_pins
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none -latency_as_skew \
   {*}[tree_skew_options $clock_skew]
 repair_clock_nets
 detailed_placement

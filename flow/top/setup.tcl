@@ -116,6 +116,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_wire_layer M5
 set clock_skew 30
 
+# The top's own registers are built later than the tree's balance at FF, so
+# that the tiles' registers arrive no later than the top's, and the
+# tile-buffer inputs, which the top's constraints count from the top's own
+# mean arrival, need no hold cells for a late tile. Balanced without it, the
+# tiles' registers came 6 to 15 ps late at FF and hold took 2,812 buffers,
+# 9.1% of the top's cell area. The builder adds a level of about 25 ps for any
+# lag: 5 ps gave the tiles 8 to 14 ps early at FF and 20 to 27 ps at SS, the
+# least of the values tried (5, 10, 15 and 20 ps).
+set top_register_lag 5
+
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
 # a share of the top's cells. The setup margin covers the spread between the
 # flow's parasitics and the sign-off's extraction (about 15 ps on the
