@@ -63,7 +63,8 @@ def main():
     # Count cells by threshold and area by kind
     cells = slvt = 0
     cell_area = hold_area = block_area = special_area = 0.0
-    hold_count = 0
+    hold_count = spare_count = 0
+    spare_area = 0.0
     for words in netlist.def_statements(arguments.layout, "COMPONENTS"):
         if not words or words[0] != "-":
             continue
@@ -85,6 +86,9 @@ def main():
         if name.startswith(arguments.hold_prefix):
             hold_count += 1
             hold_area += area
+        if name.startswith("spare_"):
+            spare_count += 1
+            spare_area += area
     if not cells:
         raise Unreadable("no standard cells")
 
@@ -122,6 +126,8 @@ def main():
     print(f"{'PASS' if ok else 'FAIL'} {level}:hold: {hold_count} hold buffers ({arguments.hold_prefix}*), "
           f"{hold_area:.1f} um2, {hold_share:.1f}% of cell area, under {HOLD_LIMIT:.0f}%")
     failures += not ok
+    print(f"INFO {level}:spares: {spare_count} spare cells, {spare_area:.1f} um2, "
+          f"{cells - spare_count} cells without them")
     print(f"INFO {level}:utilization: {utilization:.1f}% of the core in cells, taps and blocks, "
           f"{row_utilization:.1f}% of the rows in cells and taps, fill left out")
 

@@ -186,6 +186,7 @@ if {[file exists $order_file]} {
 
 # Check that no wire or pin lies above the top layer and that the supply pins are straps
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -197,9 +198,12 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach layer [[$net getWire] getLayers] {
-      if {[$layer getRoutingLevel] > [layer_level $target(top_layer)]} {
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $target(top_layer)]} {
         lappend high "[$net getName] [$layer getName]"
+        break
       }
     }
   }

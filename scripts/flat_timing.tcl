@@ -99,6 +99,10 @@ foreach corner $corners {
   verdict flat:$mode:$corner:hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
 }
 
+# Name the worst setup and hold ends
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+
 # Find the registers on paths from and to the timed ports
 set timed_inputs {}
 foreach port [all_inputs] {
