@@ -18,15 +18,14 @@ constraints against the project's own, as described under Model check and
 Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
-The views of release 1.1 come from the ECO's top (``build/huchen_vrs_eco/``)
-and the unchanged tile, through the same rules, into ``build/views_1.1/``:
-``make eco-views`` builds and checks them, then runs ``make views-compare``,
-which fails if the top's LEF pins (names, directions, layers and shapes) or
-either tile-buffer pin order differ from release 1.0's in ``build/views/``.
-The ECO keeps every pin, so you can swap the releases' views without touching
-the floorplan that holds the block. The figures in the tables below are
-release 1.0's. Those of release 1.1 are in ``build/views_1.1/model_check.txt``
-and ``sdc_check.txt``, and the record of the ECO gives their worst cases.
+The views of release 2.0 keep release 1.1's pins: the LEF pins of both
+levels (names, directions, uses, layers and shapes) and both tile-buffer pin
+orders are equal to those of release 1.1's views, built once from its release
+commit (see Views of another release), so you can swap the releases' views
+without touching the floorplan that holds the block. The figures in the
+tables below are release 1.0's. Those of later releases are in
+``build/views/model_check.txt`` and ``sdc_check.txt``, and each release's
+record gives their worst cases.
 
 =========================  =======================================================  ==========================
 View                       File under ``build/views/``                              One for each
@@ -40,6 +39,7 @@ Constraints                ``<level>/sdc/<level>_<mode>_<corner>.sdc``          
 Constraints for the model  ``huchen_vrs/sdc/huchen_vrs_<mode>_model_<corner>.sdc``  mode and corner of the top
 Tile-buffer pin order      ``huchen_vrs/huchen_vrs_tbuf_pins.csv`` (top),           level
                            ``vrs_tile/vrs_tile_tbuf_pins.txt`` (tile)
+Spare cells                ``<level>/<level>_spares.csv``                           level
 =========================  =======================================================  ==========================
 
 The modes are ``func``, ``capture`` and ``shift``, and the corners ``SS``,
@@ -261,24 +261,42 @@ What the models leave out
 Views of another release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A later release of the top is built in a folder of its own, with the same
-file names as ``build/huchen_vrs/`` (``final.odb``, ``final.def``, ``final.v``
-and ``final.gds``), and its views go into a folder of their own. ``VIEWS_TOP``
-names the top's folder, and the tile's views are rebuilt from
-``build/vrs_tile/``. For release 1.1 in ``build/huchen_vrs_eco/``::
+Each release builds its views from its own release commit, in a checkout of
+its own (see the README for the commits). ``make views-compare`` then compares
+two views folders::
 
-    make views views-check VIEWS=build/views_1.1 VIEWS_WORK=build/views_1.1_work \
-      VIEWS_TOP=build/huchen_vrs_eco
-    make views-compare VIEWS_BASE=build/views VIEWS=build/views_1.1
+    make views-compare VIEWS_BASE=../release-1.1/build/views_1.1 VIEWS=build/views
 
-``make views-compare`` fails if the top's LEF pins (names, directions, uses,
-layers and shapes), ``huchen_vrs_tbuf_pins.csv`` or ``vrs_tile_tbuf_pins.txt``
-differ between the two folders, and prints the first differences. Built from a
-copy of the release 1.0 top, the second folder came out the same as
-``build/views/`` file for file (``diff -r``), and the comparison passed. On a
-copy of it with the pin of ``tbuf0_rd_data[0]`` moved 0.072 um east, it failed
-with ``FAIL huchen_vrs LEF: pin tbuf0_rd_data[0] shapes M3 RECT 7.272 173.04
-7.29 173.34 against M3 RECT 7.344 173.04 7.362 173.34``.
+It fails if the LEF pins of either level (names, directions, uses, layers and
+shapes), ``huchen_vrs_tbuf_pins.csv`` or ``vrs_tile_tbuf_pins.txt`` differ
+between the two folders, and prints the first differences. On a copy of the
+release 1.0 views with the pin of ``tbuf0_rd_data[0]`` moved 0.072 um east, it
+failed with ``FAIL huchen_vrs LEF: pin tbuf0_rd_data[0] shapes M3 RECT 7.272
+173.04 7.29 173.34 against M3 RECT 7.344 173.04 7.362 173.34``. On a copy of
+the release 2.0 views with the tile's ``tbuf_wr_en[3]`` moved 0.5 um east, it
+failed with ``FAIL vrs_tile LEF: pin tbuf_wr_en[3] shapes M5 RECT 18.48 74.49
+18.504 74.79 against M5 RECT 18.98 74.49 19.004 74.79``.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry spare gates for a later fix in metal
+alone, in kits of 17 gates and a tie cell, clustered beside the logic whose
+control is most likely to change (Specification, section Spare cells).
+``<level>/<level>_spares.csv`` lists every spare cell of the level with its
+cell, cluster, kit, place in um, orientation and the net on its inputs. The
+top's list holds the top's own spares; each tile carries the tile's list under
+its instance name (``u_tile3/spare_fetch_4_kit1``).
+
+To use a spare in an ECO, take it from the cluster nearest the logic that you
+change, move its inputs from the kit's tie net (``spare_<cluster>_low<kit>``)
+to the nets of the fix, and connect its output. Its place, orientation and the
+base layers stay as they are. Every spare is do-not-touch and locked in the
+database, so clear do-not-touch on the cells that the fix uses, and leave the
+others. Route the changed nets with the clock trunks' spacing rule in force.
+A fix that needs a constant 1 takes the cluster's ``spare_<cluster>_tie_high``.
+No spare flops are carried, so a change that needs a new register is a
+base-layer change.
 
 Placement and pins
 ------------------

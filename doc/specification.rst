@@ -235,12 +235,19 @@ Clock trees
 
 Each level builds its own tree from SLVT buffers, and the top's tree takes
 each tile's clock pin as a sink that carries the tile's latency of about
-150 ps at SS. Every tree net above the leaf level (a net that drives tree
-cells, clock gates or a tile's clock pin, and no register) is routed with
-twice each layer's spacing. A later metal change can then pass a trunk no
-closer than one free track, so it can't couple onto the trunk and move the
-clock. Nets at the registers keep the normal rule, because they are many and
-short.
+150 ps at SS. The top's own registers are built a little later than that
+balance, so that the tiles' registers arrive before the top's at FF. The
+top's constraints count the tile-buffer inputs from the top's own mean
+arrival, and a tile that is clocked late there needs a hold cell on every one
+of its 256 tag inputs.
+
+Every tree net above the leaf level (a net that drives tree cells, clock
+gates or a tile's clock pin, and no register) is routed with twice each
+layer's spacing. A later metal change can then pass a trunk no closer than
+one free track, so it can't couple onto the trunk and move the clock. Nets at
+the registers keep the normal rule, because they are many and short. A
+metal-only ECO must route its nets with the trunks' rule in force, not with
+the trunks held as special wires, which carry no rule.
 
 Resets
 ~~~~~~

@@ -312,6 +312,10 @@ plants in every top sign-off run.
 Release 1.1
 -----------
 
+The files and make targets named in this section are those of release 1.1's
+commit ``d52454f``. Release 2.0 folds the patches into the sources and drops
+the ECO stage and its configurations from later commits.
+
 Release 1.1 changes ``COMBINE.OP`` 5 by an ECO on the released top. Its
 model, cases and testbench changes are patches in ``eco/``, written from the
 changed text of the Interface document (section Rates) before the RTL patch

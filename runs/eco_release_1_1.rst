@@ -10,6 +10,10 @@ on the released top's ``final.odb``, which writes ``build/huchen_vrs_eco/``.
 Release 1.0 has no spare cells, so the change could not be made in metal
 alone: it adds cells, and every base layer under them changes.
 
+The files and make targets named in this record are those of release 1.1's
+commit ``d52454f``. Release 2.0 folds the patches into the sources and
+removes the ECO stage from later commits.
+
 The edit
 --------
 
