@@ -4,3 +4,9 @@
 proc tree_skew_options {skew} {
   return [list -max_skew $skew]
 }
+
+# Build the clock latency set on register clock pins as skew of the tree,
+# which OpenROAD's tree builder ignores
+proc tree_latency_options {} {
+  return [list -latency_as_skew]
+}
