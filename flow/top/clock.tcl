@@ -25,8 +25,8 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
   }
 }
 set_clock_latency $top_register_lag $top_clock_pins
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none -latency_as_skew \
-  {*}[tree_skew_options $clock_skew]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+  {*}[tree_latency_options] {*}[tree_skew_options $clock_skew]
 repair_clock_nets
 detailed_placement
 
