@@ -210,11 +210,24 @@ counts are those of that tile. You run them with these commands:
        edge to the south edge
      - ``tile_pin_moved``
      - ``FAIL pins:sides: 1 off target: {tbuf_wr_en[3] (south M5 at 0.25)}``
+   * - ``vrs_tile-check``
+     - Placed tile DEF with the spare cell ``spare_fetch_1_kit0`` moved 40 um
+       west, out of its cluster
+     - ``tile_spare_moved``
+     - ``FAIL spares:places: farthest cell 39.7 um from its cluster's place,
+       1 beyond 10 um {spare_fetch_1_kit0 39.7 um}, 0 not locked``
    * - ``huchen_vrs-check``
      - Placed top DEF with ``u_tile5`` moved 10 um east
      - ``top_tile_moved``
      - ``FAIL tiles:array: tiles 0 to 3 north and 4 to 7 south, in columns
        west to east``
+
+``make vrs_tile-check-spare-fault``, which CI runs, also damages a copy of
+the placed tile, moving one spare to the die's corner and renaming another
+out of its cluster, and requires both ``spares:count`` and
+``spares:places`` to fail. ``make proof-writeback-weakened``, also in CI,
+requires the return queue's proof to fail on a copy of ``vrs_writeback``
+whose ready rule is weakened (Logic without function).
 
 The floorplan checks run as ``make -B -o build/vrs_tile/place.odb
 vrs_tile-check`` (and the same for ``huchen_vrs``), so that the check is
@@ -250,6 +263,12 @@ Three findings of the design review are planted as patches on the RTL:
      - ``review_r14_tag_drop`` (release, ``signoff/vrs_tile.toml``), bench
        run ``+test=mixed``
      - ``requests_per_cycle`` of 0.97 to 0.98 against the 0.99 bar
+   * - 1.1
+     - ``op5_passthrough.patch`` takes ``COMBINE.OP`` 5 out of the combiner,
+       as release 1.0 had it
+     - ``op5_passthrough`` (release), bench run ``+test=cases``
+     - ``ERROR cycle 688: tile 2: request tag c81f mask 0001 ..., expected ...
+       mask 0011 ... (op 5, draw 0, region 1)``
    * - R-12
      - The same patch, and the same change made in the final top netlist by
        ``scripts/scan_mutant.py`` in place of synthesis and layout
@@ -390,3 +409,43 @@ on an ECO layout whose final DEF has the same checksum as the release
 clone's, as have the released top's and the tile's. The clean clone has no
 locked files beside it, so its ``lock`` item is not applicable there. It
 passes in the working checkout.
+
+Release 2.0
+-----------
+
+Release 2.0 folds release 1.1's patches into the sources. The testbench is
+release 1.1's patched bench without a changed line, and the RTL differs from
+1.1's patched RTL only in ``vrs_writeback``, whose unused fourth-entry write
+is removed (Logic without function). On the 2.0 RTL, coverage is 100% of 390
+lines and 154 branches at the top and of 193 lines and 75 branches in the
+tile, and the mutants catch 30 of 30 and 19 of 20 in control logic at the
+top, 30 of 30 and 20 of 20 in the tile. The one survivor is the lost reset of
+tile 2's read pointer (Coverage and mutants).
+
+These runs were made for release 2.0, commit ``4fd379c``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``make signoff`` on a clean clone: both levels from the RTL to GDS and
+       views, the sign-off of each level and of its shift-power
+       configuration, ``make views-check`` and the own checks
+     - Both levels ``SIGNOFF PASS`` with their records, the shift-power runs
+       pass, ``views-check`` passes, every own check passes, in 41 min 26 s
+   * - ``make proof-writeback``, ``make views-compare`` against release 1.1's
+       views and ``make own-paths`` on the same build
+     - The proof passes, both levels' LEF pins and both tile-buffer pin
+       orders equal 1.1's, ``runs/worst_paths.rst`` written
+   * - ``signoff run --release`` on each level
+     - Both ``SIGNOFF PASS`` (29 and 31 checks), the release faults (R-1,
+       R-12, R-14 and OP 5) caught
+   * - ``.ci/run`` on a clean clone, empty home
+     - Passed in 651 s
+
+The release runs of the sign-off command were made in the working checkout,
+on layouts whose final DEFs have the same checksums as the release clone's.
+The clean clone has no locked files beside it, so its ``lock`` item is not
+applicable there. It passes in the working checkout.

@@ -14,7 +14,7 @@ cts, SS and FF hold, skew bound 30 ps        cts     +56.8  +5.3   n/a       n/a
 global route, no adjustment                  groute  +46.4  +4.6   0 (111%)  n/a
 global route, M2 0.5, M3 0.3, M4 0.2         groute  +45.8  +3.6   171 (M3)  n/a
 global route, M2 0.3, M3 0.15                groute  +46.4  +3.5   0         n/a
-route 1                                      fill    failed at fill
+route 1, failed at fill                      fill    n/a    n/a    n/a       n/a
 route 2, incremental after repair            final   +55.9  +7.0   21        0           3,129   17,994
 route 3, full global route after repair      final   +55.0  +5.5   0         0           3,129   17,994
 ===========================================  ======  =====  =====  ========  ==========  ======  ======
