@@ -357,11 +357,10 @@ is placed after the timing-driven global placement and the first repair, when
 the logic it serves has its place. Each cell takes the free site nearest the
 cluster's place with one free site on either side, so that the router can
 reach its pins later. Every spare cell of a cluster must lie within 10 um of
-the cluster's place. A gate that far from its load adds about 10 ps on M2 and
-M3, which a fix in a path with less slack than that can't take. The spare
-cells are do-not-touch and their placement is locked, so that repair leaves
-them where they are, and they take their supply from the rails like every
-other cell. Their outputs are open.
+the cluster's place, so that the wires from a spare to the logic that its
+cluster serves stay short. The spare cells are do-not-touch and their
+placement is locked, so that repair leaves them where they are, and they take
+their supply from the rails like every other cell. Their outputs are open.
 
 No spare flops are carried. A spare flop would sit on the clock tree, where
 the tree builder can't leave it untouched, and would have to join a scan chain
