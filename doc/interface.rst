@@ -67,14 +67,17 @@ OP     Name            Result for each field           Release
 3      max             max(draw, region)               1.0
 4      sum             min(draw + region, 2)           1.0
 5      max, 2x2 limit  min(max(draw, region), 1)       1.1
-6-7    (reserved)      as passthrough                  1.0
+6-7    (reserved)      never held, writes refused      2.1
 =====  ==============  ==============================  =======
 
 The combined rate always has field values 0 to 2. OP 5 gives the coarser of
 the draw and region footprints, but never more than two pixels wide or tall,
 so its field values are 0 or 1. Release 1.0 treats OP 5 as passthrough, like
-OP 6 and 7. No port, register address, reset value, latency or throughput
-differs between the releases.
+OP 6 and 7. From release 2.1 ``COMBINE`` refuses OP 6 and 7 (see the register
+table), so the combiner only ever holds OP 0 to 5. Releases 1.0 to 2.0 accept
+such a write with ``OKAY`` and combine OP 6 and 7 as passthrough. No port,
+register address, reset value, latency or throughput differs between the
+releases.
 
 Coarse footprints and groups
 ----------------------------
@@ -298,14 +301,19 @@ so the next write can raise ``AWREADY`` one edge later. A read works alike:
 ``RVALID`` were low, the read is accepted at the next edge, and ``RVALID``
 rises there with the data. ``AWPROT`` and ``ARPROT`` are ignored. Address bits ``[1:0]`` are
 ignored. A write with ``WSTRB`` zero changes nothing. An address that is not in
-the table gives ``SLVERR`` (2) and reads 0; all others give ``OKAY``.
+the table gives ``SLVERR`` (2) and reads 0. A refused write of ``COMBINE``
+gives ``SLVERR`` too, and all others give ``OKAY``.
 
 =========  ===============  ======  ===========================================
 Address    Name             Access  Fields
 =========  ===============  ======  ===========================================
 0x000      CONTROL          RW      ``[0]`` ENABLE, reset 0. Descriptors are
                                     accepted only while it is 1.
-0x004      COMBINE          RW      ``[2:0]`` OP, reset 0 (passthrough)
+0x004      COMBINE          RW      ``[2:0]`` OP, reset 0 (passthrough).
+                                    From release 2.1 a write with
+                                    ``WSTRB[0]`` set and OP 6 or 7 is
+                                    refused: it changes nothing and gives
+                                    ``SLVERR``.
 0x008      STATUS           RO      ``[0]`` DROPPED: ``DROP_COUNT`` is not 0.
                                     ``[1]`` CORE_RESET: the core is in reset.
 0x010      DESC_COUNT       RWC     Descriptors accepted
