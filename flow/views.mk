@@ -198,8 +198,9 @@ views-check: $(VIEWS_CHECK_FILES)
 
 # Top pins and tile-buffer pin order of two views folders
 VIEWS_BASE ?= build/views
+VIEWS_UNCHANGED ?=
 views-compare:
-	python3 flow/views/compare.py --base $(VIEWS_BASE) --views $(VIEWS)
+	python3 flow/views/compare.py --base $(VIEWS_BASE) --views $(VIEWS) $(foreach level,$(VIEWS_UNCHANGED),--unchanged $(level))
 
 clean-views:
 	rm -rf $(VIEWS) $(VIEWS_WORK)

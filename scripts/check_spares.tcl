@@ -86,8 +86,25 @@ proc check_spares {} {
     [format "farthest cell %.1f um from its cluster's place, %d beyond %.0f um %s, %d not locked" \
       $farthest [llength $far] $target(spare_reach) [lrange $far 0 3] $loose]
 
-  # Check that every input is on its kit's tie net and every output is open
+  # Read the pins that a metal-only edit connects, from CHECK_SPARE_EDITS
+  set edited [dict create]
+  if {[info exists ::env(CHECK_SPARE_EDITS)] && $::env(CHECK_SPARE_EDITS) ne ""} {
+    set channel [open $::env(CHECK_SPARE_EDITS)]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^eco_spare_(input|output) (\S+) (\S+) (\S+)$} $line -> direction inst pin net]} {
+        dict set edited $inst/$pin $net
+      }
+    }
+    close $channel
+    if {![dict size $edited]} {
+      error "no spare pin in $::env(CHECK_SPARE_EDITS)"
+    }
+  }
+
+  # Check that every input is on its kit's tie net and every output is open,
+  # but for the pins that the edit connects, each to its own net
   set bad {}
+  set rewired 0
   foreach cluster [dict keys $members] {
     foreach inst [dict get $members $cluster] {
       set kit ""
@@ -96,7 +113,13 @@ proc check_spares {} {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
+        if {[dict exists $edited [$inst getName]/$pin]} {
+          if {$net eq "NULL" || [$net getName] ne [dict get $edited [$inst getName]/$pin]} {
+            lappend bad "[$inst getName]/$pin"
+          } else {
+            incr rewired
+          }
+        } elseif {[$iterm isOutputSignal]} {
           if {[regexp {_tie_low(\d+)$} [$inst getName] -> tie_kit]} {
             if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low$tie_kit"} {
               lappend bad "[$inst getName]/$pin"
@@ -110,6 +133,6 @@ proc check_spares {} {
       }
     }
   }
-  verdict spares:ties [expr {![llength $bad]}] \
-    "[llength $bad] pins off their tie net or driving a net [lrange $bad 0 4]"
+  verdict spares:ties [expr {![llength $bad] && $rewired == [dict size $edited]}] \
+    "[llength $bad] pins off their tie net, driving a net or off the edit's net [lrange $bad 0 4], $rewired of [dict size $edited] edited pins as the edit connects them"
 }

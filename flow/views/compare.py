@@ -2,6 +2,7 @@
 # Pins and tile-buffer pin order of two views folders
 
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -91,12 +92,33 @@ def compare_lines(base, views, relative, differences):
     differences += found
 
 
+def compare_files(base, views, level, differences):
+    folders = [folder / level for folder in (base, views)]
+    for folder in folders:
+        if not folder.is_dir():
+            sys.exit(f"compare: no folder {folder}")
+    files = [{path.relative_to(folder): hashlib.sha256(path.read_bytes()).hexdigest()
+              for path in folder.rglob("*") if path.is_file()} for folder in folders]
+    print(f"compare: {level} views, file by file: {len(files[0])} in {folders[0]}, {len(files[1])} in {folders[1]}")
+    found = []
+    for name in sorted(set(files[0]) | set(files[1])):
+        if name not in files[1]:
+            found.append(f"{level}/{name} only in {base}")
+        elif name not in files[0]:
+            found.append(f"{level}/{name} only in {views}")
+        elif files[0][name] != files[1][name]:
+            found.append(f"{level}/{name} differs")
+    print(f"compare: {level} views: {count(len(found), 'file')} {'differs' if len(found) == 1 else 'differ'}")
+    differences += found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare both levels' LEF pins and the tile-buffer pin order of two views folders")
     parser.add_argument("--base", required=True, help="views folder of the earlier release")
     parser.add_argument("--views", required=True, help="views folder to compare with it")
     parser.add_argument("--design", default="huchen_vrs")
     parser.add_argument("--tile", default="vrs_tile")
+    parser.add_argument("--unchanged", action="append", default=[], help="a level whose views must be equal file by file")
     args = parser.parse_args()
 
     base, views = Path(args.base), Path(args.views)
@@ -108,6 +130,8 @@ def main():
     compare_lef(base, views, args.tile, differences)
     compare_lines(base, views, Path(args.design) / f"{args.design}_tbuf_pins.csv", differences)
     compare_lines(base, views, Path(args.tile) / f"{args.tile}_tbuf_pins.txt", differences)
+    for level in args.unchanged:
+        compare_files(base, views, level, differences)
 
     for difference in differences[:SHOWN]:
         print(f"FAIL {difference}")
@@ -115,7 +139,8 @@ def main():
         print(f"... and {len(differences) - SHOWN} more")
     if differences:
         sys.exit(f"compare: FAIL, {count(len(differences), 'difference')} between {base} and {views}")
-    print(f"compare: PASS, {base} and {views} have the same pins at both levels and tile-buffer pin order")
+    same = "".join(f", and the same {level} views" for level in args.unchanged)
+    print(f"compare: PASS, {base} and {views} have the same pins at both levels and tile-buffer pin order{same}")
 
 
 if __name__ == "__main__":

@@ -48,18 +48,49 @@ def main():
             rows.append([name, cell, cluster, kit, int(x), int(y), orientation, status, tie])
     if units is None:
         sys.exit(f"spares: {args.def_file} has no UNITS line")
+
+    # Find the nets on each spare's pins: a gate is used once a pin leaves
+    # its tie net, a tie-high cell once it drives a net
+    nets = {row[0]: set() for row in rows}
+    statement = []
+    section = ""
+    with open(args.def_file) as handle:
+        for line in handle:
+            match = re.match(r"^(NETS|END NETS)\b", line)
+            if match:
+                section = match.group(1)
+                continue
+            if section != "NETS":
+                continue
+            statement += line.split()
+            if not statement or not statement[-1].endswith(";"):
+                continue
+            if statement[0] == "-":
+                net = statement[1]
+                for position, word in enumerate(statement[:-3]):
+                    if word == "(" and statement[position + 1] in nets:
+                        nets[statement[position + 1]].add(net)
+            statement = []
     if len(rows) != args.expect:
         sys.exit(f"spares: {args.def_file} holds {len(rows)} spare cells, the plan {args.expect}")
 
     # Write the list in microns, tie cells with their own net
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "cluster", "kit", "x_um", "y_um", "orientation", "status", "input_net"])
+        writer.writerow(["instance", "cell", "cluster", "kit", "x_um", "y_um", "orientation", "status", "input_net", "use"])
+        used = 0
         for name, cell, cluster, kit, x, y, orientation, status, tie in rows:
+            if "_tie_low" in name:
+                use = "tie"
+            elif "_tie_high" in name:
+                use = "used" if nets[name] else "free"
+            else:
+                use = "used" if nets[name] - {tie} else "free"
             if "_tie_" in name:
                 tie = ""
-            writer.writerow([name, cell, cluster, kit, f"{x / units:.3f}", f"{y / units:.3f}", orientation, status, tie])
-    print(f"spares: {len(rows)} spare cells listed in {args.output}")
+            used += use == "used"
+            writer.writerow([name, cell, cluster, kit, f"{x / units:.3f}", f"{y / units:.3f}", orientation, status, tie, use])
+    print(f"spares: {len(rows)} spare cells listed in {args.output}, {used} of them used")
 
 
 if __name__ == "__main__":
