@@ -366,3 +366,28 @@ numbering continues from the table above.
      - The release 2.0 table gives the placed cells of each level with and
        without spares.
      - README
+   * - R-36
+     - The spare plan of release 2.0 was sized for an edit like release 1.1's
+       but had not carried one, so a kind, a count or a distance could be
+       missing.
+     - Medium
+     - Release 2.1's refusal of OP 6 and 7 is made from 9 gates of one kit of
+       the top's ``west_end`` cluster, about 19 um from the changed logic, with
+       no cell added. The plan stands (Specification, Spare cells).
+     - ECO configuration: frozen goals of 0 cells added, removed, moved or
+       resized, 19 nets rerouted; equivalence with the patched RTL
+   * - R-37
+     - The thinnest margins of release 2.0 are flat setup +11.0 ps at
+       ``scan_out[26]`` and flat hold +4.5 ps, and an ECO's new wires could
+       cost them.
+     - Medium
+     - The edit's nets are kept to M2 to M4 beside the register logic at the
+       spine's west end, and every other net keeps its wire.
+     - Flat timing on the ECO layout (``make eco-own-checks``), given beside
+       release 2.0's in ``runs/release_2_1.rst``
+   * - R-38
+     - The specification gives only the first size estimate, which the first
+       synthesis corrected.
+     - Low
+     - The Levels table gives release 2.0's placed cells beside the estimate.
+     - Specification, Levels

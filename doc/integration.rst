@@ -296,7 +296,34 @@ database, so clear do-not-touch on the cells that the fix uses, and leave the
 others. Route the changed nets with the clock trunks' spacing rule in force.
 A fix that needs a constant 1 takes the cluster's ``spare_<cluster>_tie_high``.
 No spare flops are carried, so a change that needs a new register is a
-base-layer change.
+base-layer change. The ``use`` column of the list marks each gate ``free``
+or ``used`` (a pin off its kit's tie net), each tie-high cell ``free`` or
+``used`` (its output on a net), and each tie-low cell ``tie``.
+
+Release 2.1 is a metal-only ECO of the top on release 2.0's base layers. It
+rewires 9 spare gates of kit 0 of the ``west_end`` cluster and routes 19 nets
+on M2 to M4. Every cell, its place and the tiles are release 2.0's. Six
+masks change: V1, M2, V2, M3, V3 and M4. The new wires lie on M2 to M4 and
+reach the cells' pins through V1, whose landing pads stay inside the M1 pins,
+so M1 and every layer from V4 up are release 2.0's (``make eco-masks``
+compares the two GDS files layer by layer). The top's spares left after
+release 2.1:
+
+===========  =====  ===========  ===================================
+Cluster      Kits   Free gates   Used
+===========  =====  ===========  ===================================
+descriptor   4      68 of 68
+west_end     4      59 of 68     9 of kit 0 (8 gates of it free)
+spine_60     2      34 of 34
+spine_100    2      34 of 34
+spine_140    2      34 of 34
+spine_180    2      34 of 34
+spine_220    2      34 of 34
+spine_260    2      34 of 34
+spine_300    2      34 of 34
+===========  =====  ===========  ===================================
+
+Every cluster keeps its tie-high cell free. The tiles' spares are all free.
 
 Placement and pins
 ------------------

@@ -18,12 +18,19 @@ held to.
 Levels
 ------
 
-=========================  ==============  ========  ======================
-Level                      Module          Count     Planned cells
-=========================  ==============  ========  ======================
-Top                        ``huchen_vrs``  1         13,000 of its own
-Resolver tile (hardened)   ``vrs_tile``    8         22,000 each
-=========================  ==============  ========  ======================
+=========================  ==============  =====  ==================  ==========================
+Level                      Module          Count  First estimate      Placed at release 2.0
+=========================  ==============  =====  ==================  ==========================
+Top                        ``huchen_vrs``  1      13,000 of its own   17,966 of its own (17,561
+                                                                      without spares)
+Resolver tile (hardened)   ``vrs_tile``    8      22,000 each         18,935 each (18,550
+                                                                      without spares)
+=========================  ==============  =====  ==================  ==========================
+
+The first estimate was made before any synthesis, and the first synthesis
+corrected it: the tile's flops and its wide, shallow compare and multiplexer
+logic map into few complex cells of the kit. The placed total of release 2.0
+is 169,446 cells with the spares and 165,961 without (run release 2.0).
 
 The tile is hardened once and placed eight times. Its parameter
 ``GROUP_ENTRIES`` sets the group-table size (64 planned, 32 to 80 accepted), is
@@ -361,6 +368,13 @@ the cluster's place, so that the wires from a spare to the logic that its
 cluster serves stay short. The spare cells are do-not-touch and their
 placement is locked, so that repair leaves them where they are, and they take
 their supply from the rails like every other cell. Their outputs are open.
+
+Release 2.1 made the first fix with the spares: the refusal of the reserved
+combine operations took 9 gates of kit 0 of the top's ``west_end`` cluster
+(three ``NAND2x2``, a ``NOR2x2``, two ``INVx2`` and three ``AO22x2``), about
+19 um from the register logic that it changes. Every kind, count and distance
+that it needed was there, so the plan stands for the next base-layer
+revision.
 
 No spare flops are carried. A spare flop would sit on the clock tree, where
 the tree builder can't leave it untouched, and would have to join a scan chain

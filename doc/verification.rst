@@ -449,3 +449,61 @@ The release runs of the sign-off command were made in the working checkout,
 on layouts whose final DEFs have the same checksums as the release clone's.
 The clean clone has no locked files beside it, so its ``lock`` item is not
 applicable there. It passes in the working checkout.
+
+Release 2.1
+-----------
+
+Release 2.1 makes ``COMBINE`` refuse OP 6 and 7 by a metal-only ECO on the
+released 2.0 top. As for release 1.1, the model, case, bench and RTL changes
+are patches in ``eco/``, and ``make eco-sources`` applies them to a copy in
+``build/eco_src/``. The patches were written in the order that the interface
+text asks for: the model's ``combine_write`` with ten worked examples and a
+case file of 70 writes (``combine_writes.memh``), then the bench, then the
+RTL.
+
+The bench only gains. Its prediction of each write response and of the held
+operation follows the new rule, so the scoreboard combines every descriptor
+with the operation actually held, and the expectations of the released runs
+that wrote OP 6 or 7 (``+test=registers``, ``+test=random`` and
+``+test=cases``) follow the prediction and no longer the written value. The
+new checks run inside ``+test=registers``, since the sign-off command takes at
+most 12 bench runs and the design has 12:
+
+==============================================  ================================
+Phase                                           What it checks
+==============================================  ================================
+Refused under each operation held               OP 6 and 7, upper WDATA bits
+                                                and address bits 1:0 set, each
+                                                ``SLVERR`` and read back
+                                                unchanged
+``WSTRB[0]`` low                                ``OKAY`` and no change
+Refused in mid-traffic                          32 refused writes while
+                                                descriptors stream, each
+                                                descriptor combined with the
+                                                held operation
+Refused, then a legal write at once             12 rounds posted back to back,
+                                                the legal write taking effect
+First AXI cycle after each reset                AXI reset alone, core reset
+                                                alone and both in three orders
+==============================================  ================================
+
+``+test=cases`` also replays the 70 writes of the case file with their
+responses and read-back. Release 2.0's bench fails four runs on the patched
+RTL (``+test=registers``, both random runs and ``+test=cases``), because it
+expects ``OKAY`` for OP 6 and 7, and the patched bench passes every run on the
+patched copy. On it,
+coverage is 100% of 390 lines and 154 branches, and the mutants catch 30 of 30
+and 19 of 20 in control logic. The survivor is the lost reset of tile 2's read
+pointer (Coverage and mutants). The draw put no mutant on the new
+``write_refused`` line, so 12 hand-written mutants of it (each term left out,
+other codes refused, the response or the held value wrong, the signal stuck
+at 0 or 1) were run in the simulator: ``+test=registers`` caught all 12.
+
+The ECO configuration ``signoff/huchen_vrs_eco.toml`` carries three faults. A
+patch that takes the refusal out of the patched RTL fails ``+test=registers``
+(a release fault, first error ``BRESP 0 for address 004, expected 2``). A
+copy of the released netlist whose operation register drives none of its
+loads makes the edit's generator fail (``eco: FAIL net _00257_ has no
+driver``). The top's floorplan check run on the released DEF with the edit's
+spare pins given fails ``spares:ties`` (``31 pins off their tie net``), and
+passes on the ECO's DEF.
