@@ -233,6 +233,38 @@ puts "ECO: [llength [$block getInsts]] cells, $moved differ from the release"
 puts "ECO: [llength $rerouted] nets routed anew, [llength $outside] of them outside the edit: [lrange $outside 0 19]"
 puts "ECO: the new wires lie on [lsort [dict keys $layers]]"
 
+# Report the nearest clock trunk wire to the edit's wires on each layer,
+# against twice the layer's spacing
+set trunk_boxes [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] ne "via"} {
+      dict lappend trunk_boxes [lindex $shape 0] [lrange $shape 1 4]
+    }
+  }
+}
+set nearest [dict create]
+foreach name [dict keys $changed] {
+  foreach shape [wire_shapes [$block findNet $name]] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer eq "via" || ![dict exists $trunk_boxes $layer]} continue
+    foreach box [dict get $trunk_boxes $layer] {
+      lassign $box u1 v1 u2 v2
+      set gap [expr {max(max($u1 - $x2, $x1 - $u2), max($v1 - $y2, $y1 - $v2))}]
+      if {![dict exists $nearest $layer] || $gap < [dict get $nearest $layer]} {
+        dict set nearest $layer $gap
+      }
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach layer [lsort [dict keys $nearest]] {
+  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  puts [format "ECO: nearest clock trunk wire on %s %.3f um from the edit's wires, twice the spacing %.3f um" \
+    $layer [expr {double([dict get $nearest $layer]) / $dbu}] [expr {2.0 * $spacing / $dbu}]]
+}
+
 # Write the changed nets and their wire for the record
 set channel [open $build/eco_changes.txt w]
 foreach name [lsort $rerouted] {
