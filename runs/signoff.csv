@@ -24,6 +24,31 @@ huchen_vrs,setup_slack_ns,0.026181
 huchen_vrs,synth_cells,4374
 huchen_vrs,timed_endpoints,29657
 huchen_vrs,wire_length_um,175704
+huchen_vrs_eco,bench_color_to_write_cycles,3
+huchen_vrs_eco,bench_pixels_per_cycle,128
+huchen_vrs_eco,bench_requests_per_cycle,1
+huchen_vrs_eco,bench_requests_per_cycle_tile0,1
+huchen_vrs_eco,bench_requests_per_cycle_tile1,1
+huchen_vrs_eco,bench_requests_per_cycle_tile2,1
+huchen_vrs_eco,bench_requests_per_cycle_tile3,1
+huchen_vrs_eco,bench_requests_per_cycle_tile4,1
+huchen_vrs_eco,bench_requests_per_cycle_tile5,1
+huchen_vrs_eco,bench_requests_per_cycle_tile6,1
+huchen_vrs_eco,bench_requests_per_cycle_tile7,1
+huchen_vrs_eco,bench_tag_to_request_cycles,4
+huchen_vrs_eco,cell_area_um2,1765.23
+huchen_vrs_eco,core_area_um2,56995.2
+huchen_vrs_eco,die_area_um2,56995.2
+huchen_vrs_eco,excepted_endpoints,1548
+huchen_vrs_eco,exceptions,9
+huchen_vrs_eco,hold_slack_ns,0.015015
+huchen_vrs_eco,max_delays_ns,2.25
+huchen_vrs_eco,period_ns,1
+huchen_vrs_eco,power_mw,67.9402
+huchen_vrs_eco,setup_slack_ns,0.026181
+huchen_vrs_eco,synth_cells,4367
+huchen_vrs_eco,timed_endpoints,29657
+huchen_vrs_eco,wire_length_um,175938
 vrs_tile,bench_color_to_write_cycles,3
 vrs_tile,bench_pixels_per_cycle,128
 vrs_tile,bench_requests_per_cycle,1
