@@ -277,6 +277,11 @@ the release 2.0 views with the tile's ``tbuf_wr_en[3]`` moved 0.5 um east, it
 failed with ``FAIL vrs_tile LEF: pin tbuf_wr_en[3] shapes M5 RECT 18.48 74.49
 18.504 74.79 against M5 RECT 18.98 74.49 19.004 74.79``.
 
+``VIEWS_UNCHANGED=vrs_tile`` also requires every file of the tile's views to
+be equal byte for byte, as release 2.1 requires of release 2.0's tile. Against
+2.0 views built before the spare list gained its ``use`` column, it failed
+with ``FAIL vrs_tile/vrs_tile_spares.csv differs``.
+
 Spare cells
 ~~~~~~~~~~~
 

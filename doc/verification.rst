@@ -507,3 +507,27 @@ loads makes the edit's generator fail (``eco: FAIL net _00257_ has no
 driver``). The top's floorplan check run on the released DEF with the edit's
 spare pins given fails ``spares:ties`` (``31 pins off their tie net``), and
 passes on the ECO's DEF.
+
+These runs were made for release 2.1, commit ``c005367``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``make signoff`` on a clean clone: release 2.0 as before, then ``make
+       eco-release``: the ECO stage, its sign-off and shift-power run, the
+       layer comparison, the 2.1 views with their checks and comparison, and
+       the own checks of the ECO layout
+     - Release 2.0 as before; the ECO configuration ``SIGNOFF PASS`` with its
+       frozen goals and record, its shift-power run passes, 6 masks differ,
+       the 2.1 views pass both checks and equal 2.0's pins and tile views,
+       every own check passes, in 68 min 53 s
+   * - ``signoff run --release`` on the ECO configuration
+     - ``SIGNOFF PASS``, 32 checks, its three faults caught
+   * - ``.ci/run`` on a clean clone, empty home
+     - Passed in 659 s
+
+The release check was made in the working checkout, on layouts whose final
+DEFs have the same checksums as the release clone's.
