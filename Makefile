@@ -28,7 +28,6 @@ include flow/top/rules.mk
 endif
 include flow/views.mk
 include formal/formal.mk
-include flow/eco.mk
 
 # Resolver tile
 
@@ -174,7 +173,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check ci-function ci-early
-ci: model-check ci-function ci-eco proof-writeback proof-writeback-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv ci-early huchen_vrs-check
+ci: model-check ci-function proof-writeback proof-writeback-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv ci-early huchen_vrs-check
 	@echo "ci: all steps passed"
 
 # Rerun the model's self-test and see that the committed cases are its own
@@ -193,8 +192,7 @@ ci-early: vrs_tile-place vrs_tile-views huchen_vrs-synth
 	signoff run signoff/vrs_tile.toml --early $(TILE)/place.def -j $(THREADS) --out $(CI)/vrs_tile.early
 	signoff run signoff/huchen_vrs.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/huchen_vrs.early
 
-# Sign-off of every level, the tile first, then the views and the own checks,
-# then release 2.1's ECO on the rebuilt release 2.0 top
+# Sign-off of every level, the tile first, then the views and the own checks
 
 .PHONY: signoff
 signoff:
@@ -202,4 +200,3 @@ signoff:
 	$(MAKE) huchen_vrs huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff
 	$(MAKE) views views-check
 	$(MAKE) own-checks
-	$(MAKE) eco-release

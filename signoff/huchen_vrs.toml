@@ -265,6 +265,12 @@ needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v"]
 
 # Operation 5 of release 1.1 taken out of the combiner
 [[fault]]
+name = "refusal_removed"
+patch = "tests/cases/faults/refusal_removed.patch"
+fails = "bench:run/test=registers"
+release = true
+
+[[fault]]
 name = "op5_passthrough"
 patch = "tests/cases/faults/op5_passthrough.patch"
 fails = "bench:run/test=cases"
