@@ -8,3 +8,6 @@ simulate_rtl = poppy sim --threads $(OWN_THREADS)
 
 # Timer for flat timing and parasitic estimates: $(call timer,SCRIPT)
 timer = laypnr -threads $(OWN_THREADS) -no_splash -exit $1
+
+# Four-state RTL simulation that dumps every signal to the file $1
+dump_rtl = poppy sim --threads $(OWN_THREADS) -vcd $1
