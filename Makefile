@@ -23,6 +23,9 @@ stamp = $(shell mkdir -p $(dir $1); { sha256sum $2 2>&1 || true; echo '$3'; } > 
 .PHONY: all
 all: vrs_tile
 
+# Peak workload on the RTL, dumped for the power estimates before routing
+WORKLOAD_VCD := build/workload/workload.vcd
+
 ifneq ($(wildcard flow/top/rules.mk),)
 include flow/top/rules.mk
 endif
@@ -145,7 +148,7 @@ TILE_VIEWS := $(TILE)/vrs_tile.lef $(foreach corner,SS TT FF,$(TILE)/vrs_tile_$(
 
 .PHONY: vrs_tile vrs_tile-synth vrs_tile-floorplan vrs_tile-place vrs_tile-cts vrs_tile-route vrs_tile-eco
 .PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv
-.PHONY: vrs_tile-signoff clean-vrs_tile
+.PHONY: vrs_tile-signoff vrs_tile-estimate clean-vrs_tile
 vrs_tile: vrs_tile-place vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check
 vrs_tile-synth: $(TILE)/synth.v
 vrs_tile-floorplan: $(TILE)/floorplan.odb
@@ -162,7 +165,21 @@ vrs_tile-equiv: $(TILE)/equiv/passed
 # Sign-off of the final layout; it judges and builds nothing, so it runs on every call
 vrs_tile-signoff: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
 	signoff run signoff/vrs_tile.toml -j $(THREADS) --out build/signoff/vrs_tile
-	signoff run signoff/vrs_tile_shift.toml --only power,ir -j $(THREADS) --out build/signoff/vrs_tile_shift
+	signoff run signoff/vrs_tile_shift.toml --only power,ir,placement,goals -j $(THREADS) --out build/signoff/vrs_tile_shift
+
+# Power estimate of the clock-tree stage, before routing, with the ports'
+# activity from the peak workload on the RTL. The clock gate's cell model is
+# the kit's.
+KIT_CELL_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$(call stamp,build/workload/vcd.inputs,$(TOP_RTL) tb/huchen_vrs_tb.sv,)
+
+$(WORKLOAD_VCD): build/workload/vcd.inputs
+	$(call dump_rtl,$@) $(KIT_CELL_MODELS) $(TOP_RTL) tb/huchen_vrs_tb.sv --top huchen_vrs_tb +test=workload 2>&1 \
+	  | tee build/workload/workload.log | tail -n 3
+
+vrs_tile-estimate: $(TILE)/cts.odb $(WORKLOAD_VCD)
+	env STAGE=cts VCD=$(WORKLOAD_VCD) VCD_SCOPE=huchen_vrs_tb/dut/u_tile0 $(call layout,flow/tile/estimate.tcl) 2>&1 \
+	  | tee $(TILE)/cts_power.log
 
 clean-vrs_tile:
 	rm -rf $(TILE)

@@ -366,8 +366,8 @@ proc control_loads {port} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match INV* $master] || [string match BUF* $master] || [string match HB* $master]} {
-          set count [expr {$inversions + [string match INV* $master]}]
+        if {[regexp {^(CK)?INV|^BUF|^HB} $master]} {
+          set count [expr {$inversions + [regexp {^(CK)?INV} $master]}]
           foreach other [$inst getITerms] {
             if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [list [$other getNet] $count] }
           }

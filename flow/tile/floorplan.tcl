@@ -6,17 +6,19 @@ read_kit $corner
 read_verilog $build/synth.v
 link_design $design
 
-# Size a square core for the starting utilization, counting every flop as its scan twin
+# Draw the held square core, and report the utilization that it starts at,
+# counting every flop as its scan twin
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set row_height 0.27
 set cell_area [scan_cell_area]
-set side [expr {$row_height * round(sqrt($cell_area / $utilization) / $row_height)}]
+set side $core_side
 set die [expr {$side + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die $die] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $side}] [expr {$core_margin + $side}]]
 source [file join [kit_dir] openRoad make_tracks.tcl]
-puts [format "Floorplan: %.1f um2 of cells in a %.2f um core, die %.2f um" $cell_area $side $die]
+puts [format "Floorplan: %.1f um2 of cells in a %.2f um core (%.1f%% utilization), die %.2f um" \
+  $cell_area $side [expr {100 * $cell_area / ($side * $side)}] $die]
 
 # Swap the flops for scan flops before anything is placed
 swap_scan_flops scan_en

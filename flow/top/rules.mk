@@ -87,11 +87,16 @@ $(TOP)/final.png: $(TOP)/final.odb flow/top/image.tcl
 # builds nothing, so it runs on every call
 huchen_vrs-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/huchen_vrs.toml -j $(THREADS) --out build/signoff/huchen_vrs
-	signoff run signoff/huchen_vrs_shift.toml --only power,ir,faults -j $(THREADS) --out build/signoff/huchen_vrs_shift
+	signoff run signoff/huchen_vrs_shift.toml --only power,ir,placement,bench,goals,faults -j $(THREADS) --out build/signoff/huchen_vrs_shift
+
+# Power estimate of the clock-tree stage, as for the tile
+huchen_vrs-estimate: $(TOP)/cts.odb $(WORKLOAD_VCD)
+	env STAGE=cts VCD=$(WORKLOAD_VCD) VCD_SCOPE=huchen_vrs_tb/dut $(call layout,flow/top/estimate.tcl) 2>&1 \
+	  | tee $(TOP)/cts_power.log
 
 .PHONY: huchen_vrs huchen_vrs-synth huchen_vrs-floorplan huchen_vrs-place huchen_vrs-cts
 .PHONY: huchen_vrs-report huchen_vrs-check huchen_vrs-bumps huchen_vrs-image clean-huchen_vrs
-.PHONY: huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff
+.PHONY: huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff huchen_vrs-estimate
 all: huchen_vrs
 huchen_vrs: huchen_vrs-place huchen_vrs-report huchen_vrs-check huchen_vrs-bumps huchen_vrs-image
 huchen_vrs-synth: $(TOP)/synth.v
