@@ -17,7 +17,7 @@ OWN_TILE_LEF ?= $(OWN_TILE)/vrs_tile.lef
 OWN_SIGNOFF ?= build/signoff
 OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
-OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat
+OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat own-gates
 
 .PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef
 
@@ -79,6 +79,17 @@ own-flat:
 	    FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_TILE_SPEF=$(OWN_TILE_SPEF) \
 	    $(call timer,scripts/flat_timing.tcl) > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|Flat timing)' $$log || { echo "FAIL flat:$$mode:$$corner: no result, see $$log"; failed=1; }; \
+	  grep -E '^Error' $$log && failed=1; \
+	done; done; exit $$failed
+
+# Enable timing of every clock gate of both levels at SS and FF, one corner a session
+own-gates:
+	mkdir -p $(OWN)/gates; failed=0; \
+	for level in vrs_tile huchen_vrs; do for corner in SS FF; do \
+	  log=$(OWN)/gates/$${level}_$$corner.log; \
+	  if [ $$level = vrs_tile ]; then def=$(OWN_TILE_DEF); spef=$(OWN_TILE_SPEF); else def=$(OWN_TOP_DEF); spef=$(OWN_TOP_SPEF); fi; \
+	  env LEVEL=$$level CORNER=$$corner DEF=$$def SPEF=$$spef $(call timer,scripts/gate_enables.tcl) > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|Gate enables)' $$log || { echo "FAIL gates:$$level:$$corner: no result, see $$log"; failed=1; }; \
 	  grep -E '^Error' $$log && failed=1; \
 	done; done; exit $$failed
 

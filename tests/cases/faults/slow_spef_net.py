@@ -2,6 +2,7 @@
 """Parasitics of one net scaled up"""
 
 import argparse
+import re
 import sys
 
 
@@ -9,9 +10,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef", help="SPEF to read")
     parser.add_argument("output", help="SPEF to write, which may be the same file")
-    parser.add_argument("--net", required=True, help="net name as the SPEF's name map gives it")
+    parser.add_argument("--net", help="net name as the SPEF's name map gives it")
+    parser.add_argument("--enable-of", help="clock gate instance whose enable net is scaled")
+    parser.add_argument("--netlist", help="netlist that names the gate's enable net")
     parser.add_argument("--factor", type=float, default=1000.0)
     arguments = parser.parse_args()
+
+    # Find the enable net of a clock gate in the netlist
+    if arguments.enable_of:
+        with open(arguments.netlist) as handle:
+            text = handle.read()
+        match = re.search(r"\\" + re.escape(arguments.enable_of) + r"\s*\((.*?)\);", text, re.S)
+        enable = re.search(r"\.ENA\(([^)]*)\)", match.group(1)) if match else None
+        if enable is None:
+            print(f"Slow net: no gate {arguments.enable_of} with an enable in {arguments.netlist}")
+            return 1
+        arguments.net = enable.group(1).strip()
+    if not arguments.net:
+        print("Slow net: give --net or --enable-of")
+        return 1
 
     with open(arguments.spef) as handle:
         lines = handle.read().split("\n")
