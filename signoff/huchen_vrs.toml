@@ -235,6 +235,13 @@ says = "FAIL flat:func:SS:setup"
 needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/final.spef", "build/vrs_tile/final.spef"]
 
 [[fault]]
+name = "gate_enable_slowed"
+build = "python3 tests/cases/faults/slow_spef_net.py build/vrs_tile/final.spef build/vrs_tile/final.spef --enable-of u_writeback.g_bank[0].u_clock_gate.u_icg --netlist build/vrs_tile/final.v"
+command = "make own-gates"
+says = "FAIL setup"
+needs = ["build/vrs_tile/final.def", "build/vrs_tile/final.v", "build/vrs_tile/final.spef", "build/huchen_vrs/final.def", "build/huchen_vrs/final.spef"]
+
+[[fault]]
 name = "top_spef_half_missing"
 build = "python3 tests/cases/faults/drop_spef_nets.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --every 2"
 command = "make own-flat OWN_MODES=func"
@@ -287,3 +294,8 @@ name = "review_r12_phase_runs_in_capture_bench"
 patch = "tests/cases/faults/phase_runs_in_capture.patch"
 fails = "bench:run/test=shift_power"
 release = true
+
+# Release 3.0: 10% below release 2.1's 67.9 mW at the functional peak workload
+[[goal]]
+figure = "power_mw"
+max = 61.1

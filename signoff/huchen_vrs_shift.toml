@@ -101,6 +101,11 @@ reason = "test_mode bypasses the reset synchronisers, so each reset acts at the 
 mode = "shift"
 workload = "test=shift_power"
 
+# Release 3.0: shift power no higher than release 2.1's 61.2 mW
+[[goal]]
+figure = "power_mw"
+max = 61.2
+
 # Feed points: every M9 strap of a rail under one of its 20 um bump pads,
 # VDD from 25 25 um and VSS 25 um off it, each on a 50 um grid
 [power.sources]

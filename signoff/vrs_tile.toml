@@ -86,3 +86,8 @@ name = "review_r14_tag_drop"
 patch = "tests/cases/faults/r14_tag_drop.patch"
 fails = "bench:run/test=mixed"
 release = true
+
+# Release 3.0: 10% below release 2.1's 7.48 mW at the functional peak workload
+[[goal]]
+figure = "power_mw"
+max = 6.73

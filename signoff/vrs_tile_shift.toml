@@ -69,3 +69,8 @@ load_ff = 4.0
 [power]
 mode = "shift"
 workload = "test=shift_power"
+
+# Release 3.0: shift power no higher than release 2.1's 5.22 mW
+[[goal]]
+figure = "power_mw"
+max = 5.22
