@@ -90,6 +90,20 @@ set ::clock_tree_built 1
 read_sdc [dict get $inputs sdc]
 set_propagated_clock [all_clocks]
 
+# Name the register clock pin that each port budget counts from
+foreach budget {core_outside axi_outside} {
+  if {[info exists ::$budget]} {
+    set reference [set ::$budget]
+    set index [lsearch -exact $reference -reference_pin]
+    if {$index < 0} {
+      puts "FAIL flat:$mode: $budget has no reference register ($reference)"
+      incr failures
+      continue
+    }
+    puts "Flat timing: $budget counts from [get_full_name [lindex $reference [expr {$index + 1}]]]"
+  }
+}
+
 # Setup and hold at each corner
 foreach corner $corners {
   set scene [sta::find_scene $corner]
