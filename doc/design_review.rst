@@ -11,7 +11,9 @@ R-11 and R-12 from a second reading of the plan. The tag path was changed after
 the first layout because of R-14, and R-25 to R-31 come from a review of the
 changed specification by a reviewer who had only the requirements and that
 specification. R-32 comes from a mutant that survived the release 1.0 draw,
-and R-33 to R-35 from the review of release 1.1.
+R-33 to R-35 from the review of release 1.1, R-36 to R-38 from that of release
+2.0, R-39 to R-41 from that of release 2.1, and R-42 to R-44 from the work on
+release 3.0's clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +393,54 @@ numbering continues from the table above.
      - Low
      - The Levels table gives release 2.0's placed cells beside the estimate.
      - Specification, Levels
+   * - R-39
+     - The refusal of OP 6 and 7 lives in metal alone in release 2.1, and its
+       RTL is a patch beside the sources, so the next base-layer revision
+       could lose it.
+     - Medium
+     - Release 3.0 folds the four patches into the sources, and the bench is
+       release 2.1's.
+     - The lock (the bench equals release 2.1's); ``+test=registers``; fault
+       ``refusal_removed``
+   * - R-40
+     - Flat setup fell from +11.0 to +6.9 ps in release 2.1 with no data path
+       slower, because a 0.1 ps move of the mean clock arrival made another
+       register the reference that the port budgets count from.
+     - Low
+     - The flat timing check names the reference register of each port
+       budget, and the release record gives it beside each flat figure.
+     - ``make own-flat``; ``runs/release_3_0.rst``
+   * - R-41
+     - No run had broken the power down, so every figure was a total.
+     - Medium
+     - ``scripts/power_table.py`` breaks a sign-off power run down by
+       component, cell class and unit, and lists the flops clocked in every
+       cycle.
+     - ``runs/release_3_0.rst``, before and after the fix
+   * - R-42
+     - With one clock gate for each tag capture entry (256 flops), the
+       capture flops were clocked about 10 ps after the latency that the
+       tile's view gives the top, and the top's hold repair took 3,249
+       buffers (10.2% of its cell area) on the tag inputs. With one gate for
+       each of stages P and G, the top missed setup by 18 ps.
+     - High
+     - One gate for each pixel in the tag capture entries and in stages P
+       and G (Specification, section Power).
+     - The top's hold-buffer share (``make own-cell-mix``) and flat hold;
+       runs power-3.0-2 to power-3.0-5
+   * - R-43
+     - A gate's clock arrives ahead of its flops', so its enable has less of
+       the cycle than a flop's data, and an enable from late logic (the write
+       banks' merge compare) could miss the gate's setup.
+     - Medium
+     - Each enable comes from registered state through a few gates; the
+       enables are timed at SS and FF on the final layouts.
+     - ``make own-gates``, fault ``gate_enable_slowed``; the sign-off's slack
+   * - R-44
+     - A functional gate that stays closed in shift mode would stop its flops
+       from shifting, and the chain would lose data.
+     - High
+     - Every new gate takes ``scan_en`` on its test enable, and its flops stay
+       on the four chains of their level.
+     - Floorplan check ``scan:enable`` (``scan_en`` reaches every flop and
+       gate); the 36-chain shift simulation

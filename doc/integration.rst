@@ -18,9 +18,10 @@ constraints against the project's own, as described under Model check and
 Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
-The views of release 2.0 keep release 1.1's pins: the LEF pins of both
-levels (names, directions, uses, layers and shapes) and both tile-buffer pin
-orders are equal to those of release 1.1's views, built once from its release
+The views of release 2.0 keep release 1.1's pins, and those of release 3.0
+keep release 2.1's: the LEF pins of both levels (names, directions, uses,
+layers and shapes) and both tile-buffer pin orders are equal to those of the
+earlier release's views, built once from its release
 commit (see Views of another release), so you can swap the releases' views
 without touching the floorplan that holds the block. The figures in the
 tables below are release 1.0's. Those of later releases are in
@@ -305,30 +306,10 @@ base-layer change. The ``use`` column of the list marks each gate ``free``
 or ``used`` (a pin off its kit's tie net), each tie-high cell ``free`` or
 ``used`` (its output on a net), and each tie-low cell ``tie``.
 
-Release 2.1 is a metal-only ECO of the top on release 2.0's base layers. It
-rewires 9 spare gates of kit 0 of the ``west_end`` cluster and routes 19 nets
-on M2 to M4. Every cell, its place and the tiles are release 2.0's. Six
-masks change: V1, M2, V2, M3, V3 and M4. The new wires lie on M2 to M4 and
-reach the cells' pins through V1, whose landing pads stay inside the M1 pins,
-so M1 and every layer from V4 up are release 2.0's (``make eco-masks``
-compares the two GDS files layer by layer). The top's spares left after
-release 2.1:
-
-===========  =====  ===========  ===================================
-Cluster      Kits   Free gates   Used
-===========  =====  ===========  ===================================
-descriptor   4      68 of 68
-west_end     4      59 of 68     9 of kit 0 (8 gates of it free)
-spine_60     2      34 of 34
-spine_100    2      34 of 34
-spine_140    2      34 of 34
-spine_180    2      34 of 34
-spine_220    2      34 of 34
-spine_260    2      34 of 34
-spine_300    2      34 of 34
-===========  =====  ===========  ===================================
-
-Every cluster keeps its tie-high cell free. The tiles' spares are all free.
+Release 2.1 was a metal-only ECO of the top on release 2.0's base layers,
+which rewired 9 spare gates of kit 0 of the ``west_end`` cluster. Release 3.0
+carries its refusal in the RTL, so every spare of both levels is free again,
+with release 2.0's clusters, kits and places.
 
 Placement and pins
 ------------------
@@ -397,6 +378,28 @@ The requirement allows 3% static drop per rail at 1.25 times peak power, which
 is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 1.8%, and the two add. Both limits hold for the functional peak workload and
 for shift with random scan data.
+
+Release 3.0 draws the power below at the signed-off period, at TT with the
+workload's own activity. Size the chip's grid and supply for 1.25 times the
+functional figure, the limit's own factor.
+
+================================  ==========  ==========  ============
+Figure                            Tile        Top's own   Block
+================================  ==========  ==========  ============
+Functional peak workload          6.57 mW     7.48 mW     60.1 mW
+Shift, random scan data           5.21 mW     1.46 mW     54.0 mW
+Current at 0.7 V, functional      9.4 mA      10.7 mA     85.8 mA
+Current at 0.7 V, 1.25 times      11.7 mA     13.4 mA     107.3 mA
+Static drop, functional           0.41%       0.84%       1.25% summed
+Static drop, shift                0.13%       0.62%       0.75% summed
+================================  ==========  ==========  ============
+
+Release 2.1 drew 67.9 mW in all at the functional peak workload, 7.48 mW a
+tile. Release 3.0 puts clock gates on every register that loads on an
+enable, which the power table of ``runs/release_3_0.rst`` details. The
+block's shift figure counts each tile at its functional power, as
+the sign-off command does for a hardened block, so it is an upper bound. Each
+tile draws 5.21 mW in shift.
 
 Clocks
 ------

@@ -19,18 +19,19 @@ Levels
 ------
 
 =========================  ==============  =====  ==================  ==========================
-Level                      Module          Count  First estimate      Placed at release 2.0
+Level                      Module          Count  First estimate      Placed at release 3.0
 =========================  ==============  =====  ==================  ==========================
-Top                        ``huchen_vrs``  1      13,000 of its own   17,966 of its own (17,561
-                                                                      without spares)
-Resolver tile (hardened)   ``vrs_tile``    8      22,000 each         18,935 each (18,550
-                                                                      without spares)
+Top                        ``huchen_vrs``  1      13,000 of its own   17,953 of its own, with
+                                                                      405 spares
+Resolver tile (hardened)   ``vrs_tile``    8      22,000 each         17,875 each, with 385
+                                                                      spares
 =========================  ==============  =====  ==================  ==========================
 
 The first estimate was made before any synthesis, and the first synthesis
 corrected it: the tile's flops and its wide, shallow compare and multiplexer
-logic map into few complex cells of the kit. The placed total of release 2.0
-is 169,446 cells with the spares and 165,961 without (run release 2.0).
+logic map into few complex cells of the kit. The placed total of release 3.0
+is 160,953 cells with the spares (release 2.0: 169,446). The clock gates of
+release 3.0 took the hold multiplexers out of 1,144 of the tile's flops.
 
 The tile is hardened once and placed eight times. Its parameter
 ``GROUP_ENTRIES`` sets the group-table size (64 planned, 32 to 80 accepted), is
@@ -85,8 +86,8 @@ Tag entries
 The fetch unit reads ahead of stage P, and the tile buffer can't hold read data,
 so the tags of a read must have somewhere to land two edges after the read is
 sent. Stage C therefore has two entries, used in turn. Each is a 256-bit
-register whose clock gate opens when tags for it are at the port, and stage P
-takes the older entry through a 2:1 select. The fetch unit keeps the entry
+register whose clock gates, one for each pixel's tag, open when tags for it
+are at the port, and stage P takes the older entry through a 2:1 select. The fetch unit keeps the entry
 count and pointers, all in flops, so the gate enables come from registered
 state and the stage P advance.
 
@@ -374,7 +375,8 @@ combine operations took 9 gates of kit 0 of the top's ``west_end`` cluster
 (three ``NAND2x2``, a ``NOR2x2``, two ``INVx2`` and three ``AO22x2``), about
 19 um from the register logic that it changes. Every kind, count and distance
 that it needed was there, so the plan stands for the next base-layer
-revision.
+revision. Release 3.0 carries that refusal in the RTL, so every spare of both
+levels is free again, in release 2.0's clusters.
 
 No spare flops are carried. A spare flop would sit on the clock tree, where
 the tree builder can't leave it untouched, and would have to join a scan chain
@@ -383,6 +385,68 @@ change.
 
 Power
 -----
+
+At the functional peak workload release 2.1 draws 7.48 mW in a tile and
+67.9 mW in all, of which 8.0 mW is the top's own logic, and 5.22 mW and
+61.2 mW in shift. Release 3.0 takes at least 10% out of the functional figure
+at the same function, throughput, latency, outlines and pins, so the goals are
+at most 6.73 mW a tile and 61.1 mW in all. Shift power must not rise above
+release 2.1's. The figures are the sign-off's, at TT with the workload's own
+activity and extracted wires.
+
+The breakdown of release 2.1's implementation (``runs/release_3_0.rst``) puts
+most of the tile's power in its clock. 2,018 of its 4,636 flops were clocked
+in every cycle, and they drew 3.05 mW, with 1.42 mW more in the clock tree
+that drives them. A flop whose clock pulses costs about 1.1 uW at 1 GHz even
+when its data holds, and about 0.05 uW behind a closed gate. 1,144 of those
+flops load on an enable and otherwise hold, and 522 more (the write data and
+address) carry data that has a meaning only after a write, so each of these
+registers gets a clock gate with its enable or its write. The saving expected from a register of ``n``
+flops whose enable is high in a fraction ``d`` of the workload's cycles is
+about ``1.1 uW x n x (1 - d)``, less about 1.5 uW for each gate.
+
+================================  =====  ========  ==================  =========
+Register                          Flops  Gates     Enable high in      Expected
+================================  =====  ========  ==================  =========
+Stage P and G data (tags,         772    32        0.6 of cycles       0.34 mW
+matches, address)                                  (blocks moving)
+Write data and address            522    17        0.6 of cycles       0.22 mW
+Return queue entries              260    4         entry 0 at 0.6,     0.23 mW
+                                                   the rest rarely
+Command FIFO entries              112    8         1 in 8 commands     0.11 mW
+Clock tree behind the new gates   \-     \-        as above            0.15 mW
+Hold multiplexers taken out       \-     \-        \-                   0.10 mW
+New gates                         \-     \-        \-                  -0.14 mW
+Tile                                                                   1.0 mW
+Dealer entries (rates, slot)      272    4         1 load in 8 cycles  0.29 mW
+Descriptor buffer entries         136    2         1 load in 8 cycles  0.15 mW
+Counter upper bits                182    7         a carry in 64       0.19 mW
+Top's own                                                              0.6 mW
+================================  =====  ========  ==================  =========
+
+That gives about 6.5 mW a tile and 59.5 mW in all, 12% below release 2.1,
+which leaves room for the gates' own cost and for the estimate's error. Every
+gate serves at least 10 flops. The gates take ``scan_en`` on their test
+enable, so every gated flop shifts in shift mode and stays on its chain, and
+shift power rises only by the gates' own switching.
+
+The tag capture entries and stages P and G are each split into one gate for
+each pixel. With one gate for each tag entry (256 flops), the capture flops
+were clocked about 10 ps after the latency that the tile's timing view
+gives the top, the tag inputs fell below the top's hold margin, and the top took
+3,249 hold buffers (10.2% of its cell area). With one gate for each of stages
+P and G (386 flops), the top missed setup by 18 ps at its ECO stage and took
+2,317 hold buffers. The split gates cost about 0.34 mW a tile, so a tile
+draws 6.57 mW, and the block 60.1 mW.
+
+Power recovery spends slack, so each level keeps at least 10 ps of setup slack
+at SS in every mode, and flat setup and hold across the levels stay at 0 or
+above. Release 3.0 keeps +57.1 ps of setup slack in the tile and
++47.0 ps at the top, and flat timing +3.4 ps of setup and +1.8 ps of hold. Hold buffers stay under 8% of cell area
+and SLVT at most 35% of cells at each level.
+
+Power grid
+----------
 
 Tiles route signals on M1 to M6 and carry their supply pins on M6 straps. The
 top routes signals on M1 to M7, drops its M7 straps onto the tile pins, and

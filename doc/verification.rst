@@ -102,6 +102,14 @@ unknown or timed-out run fails. Each run takes a few seconds, and both are in
 ``make ci``. The proof passed on the RTL before the removal and passes after
 it.
 
+From release 3.0 the queue's entries, the write data and the write address
+sit behind clock gates. The proof then reads ``vrs_clock_gate`` with a model
+of the kit's clock gate cell (``formal/clock_gate_model.sv``: the enable held
+by a latch while the clock is high, and the clock ANDed with it), and a
+harness that toggles the clock in every solver step. Each clock cycle is two
+steps, so the depth is 48, and the weakened run's counterexample comes at
+step 25.
+
 Own checks
 ----------
 
@@ -531,3 +539,83 @@ These runs were made for release 2.1, commit ``c005367``:
 
 The release check was made in the working checkout, on layouts whose final
 DEFs have the same checksums as the release clone's.
+
+Release 3.0
+-----------
+
+Release 3.0 folds release 2.1's patches into the sources, so the bench is
+release 2.1's, unchanged, and the lock holds it. Its RTL change puts clock
+gates on the registers that load on an enable. The function at the ports is
+release 2.1's, with one difference that the interface allows: a write bank
+that is not enabled, and the write address while no write is valid, keep
+their last value instead of following the return queue's head.
+
+On the release RTL every bench run passes at both levels. Coverage is 100% of
+202 lines and 69 branches in the tile and of 400 lines and 146 branches at the
+top. The tile's draw catches 29 of 30 mutants and 20 of 20 in control logic,
+and the top's 29 of 30 and 19 of 20. Three mutants survive:
+
+- Tile: one slot decode of the group table's ``read_allocated`` stuck at 1,
+  so a return whose slot is free reads as allocated while that one entry is
+  held. The mutant changes nothing else, so no bench run returns a free slot
+  while that entry is held. The better test for the next bench returns a free
+  slot in mid-traffic, while every other slot is held, and expects the drop
+  and its flag.
+- Top: the clock of tile 1's write address gate inverted. The address
+  register then loads on the falling edge the head's address, which is the
+  value that the rising edge would load, so no port differs at the cycle
+  level. The sign-off's timing sees the half-cycle path. The better test for
+  the next bench samples every write output at both clock edges and expects
+  it to change only after a rising one.
+- Top: the lost reset of tile 2's read pointer, release 1.0's survivor
+  (Coverage and mutants).
+
+The draw put one mutant on a new gate's enable (a return queue entry's gate
+stuck closed), which ``+test=pairs`` caught. Each new gate's enable was also
+forced open and forced closed by hand in the simulator, twenty mutants in all,
+each run through the twelve bench runs until one failed. Eighteen were
+caught, seventeen by ``+test=workload`` and one by ``+test=random``. The two
+that survive force open the write bank gates and the write address gate.
+They change the write data of a bank that is not enabled, and the address
+while no write is valid, which the interface gives no meaning, so only the
+power differs. A bench check that those outputs hold between writes would
+catch them, but it would add a rule that the interface does not make.
+
+``make own-gates`` times the enable of every clock gate of both levels at SS
+and FF, one corner a session. Its fault ``gate_enable_slowed`` scales the
+parasitics of one write bank gate's enable by 1,000 and must fail its setup:
+on the release 3.0 tile it read ``FAIL setup: worst -1292789.4 ps at
+u_writeback.g_bank[0].u_clock_gate.u_icg/ENA``. The flat timing check now
+names the register clock pin that each port budget counts from.
+
+These runs were made for release 3.0, commit ``26e38a3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` at both
+       levels on the release RTL
+     - Every check passes; coverage 100%; mutants 29 of 30 and 20 of 20
+       (tile), 29 of 30 and 19 of 20 (top)
+   * - Twenty hand mutants of the new gate enables in the simulator
+     - 18 caught, the write bank and write address gates forced open survive
+   * - ``make signoff`` on a clean clone
+     - Both levels ``SIGNOFF PASS`` with the power goals and record, both
+       shift runs pass their goals, the 36-chain shift simulation and every
+       own check pass, ``make views-check`` passes, in 42 min 6 s
+   * - ``make views-compare`` against release 2.1's views
+     - LEF pins of both levels and both tile-buffer pin orders equal
+   * - ``signoff run --release`` at both levels
+     - ``SIGNOFF PASS``, 3 faults caught in the tile and 12 at the top
+   * - ``.ci/run`` on a clean clone, empty home
+     - Passed in 697 s
+
+The first release candidate, ``78fd037``, passed the same release run, but
+its CI failed: the return queue's proof could not elaborate the gated
+writeback, because it had no model of the clock gate cell. ``26e38a3`` adds
+the model and changes no design file. The release checks were made in the
+working checkout, on layouts whose final DEFs have the same checksums as the
+release clone's.
