@@ -172,10 +172,20 @@ Tile-buffer writes
 A write carries the block address on ``tbuf<n>_wr_addr``, bank ``p`` (pixel
 ``p``) on ``tbuf<n>_wr_data[32p+31:32p]`` and its enable on
 ``tbuf<n>_wr_en[p]``. The enables are the coverage mask of the color, or the
-union of both masks for a merged pair. A bank that is not enabled carries no
-meaning. ``tbuf<n>_wr_valid`` is high for one cycle a write, and every write
-output comes from a flop. The tile spends one write credit on each write. It
-starts with ``WRITE_CREDITS`` (8) after reset, and each cycle in which
+union of both masks for a merged pair. ``tbuf<n>_wr_valid`` is high for one
+cycle a write, and every write output comes from a flop.
+
+Between writes the write outputs hold. ``tbuf<n>_wr_addr`` changes only in a
+cycle in which ``tbuf<n>_wr_valid`` is high, and the data of bank ``p`` only in
+a cycle in which ``tbuf<n>_wr_valid`` and ``tbuf<n>_wr_en[p]`` are both high. A
+bank that is not enabled therefore carries the data of its last write, which
+the tile buffer must not store, and the tile buffer can leave its write path
+idle between writes. The rule holds while the core is out of reset and
+``scan_en`` is low. A core reset that reaches a tile in the cycle of a write can
+change the address and data with ``tbuf<n>_wr_valid`` low.
+
+The tile spends one write credit on each write. It starts with
+``WRITE_CREDITS`` (8) after reset, and each cycle in which
 ``tbuf<n>_wr_credit`` is high returns one. The tile buffer may return a credit
 from the cycle after its write, and must never hold back more than
 ``WRITE_CREDITS``. A tile writes one block per cycle as long as every credit
@@ -239,6 +249,9 @@ Port               Use
 ``test_mode``      1 in capture and shift
 ``scan_en``        1 in shift
 =================  ==================================================
+
+Every output of the block comes from a flop and changes only at a rising edge
+of ``clk``, the AXI4-Lite outputs only at AXI edges.
 
 ``axi_clk_en`` is sampled like a data input: it must be high in every other
 core cycle, and may be held at either level only while the AXI4-Lite port is
