@@ -3,7 +3,7 @@
 FORMAL := build/formal
 WRITEBACK_SBY := formal/writeback_room.sby
 
-.PHONY: proof-writeback proof-writeback-weakened
+.PHONY: proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened
 
 # Prove by k-induction that no color arrives while three stay in the queue
 proof-writeback:
@@ -23,3 +23,28 @@ proof-writeback-weakened:
 	  if [ "$$changed" != 1 ]; then echo "FAIL negative run: the ready edit changed $$changed lines, not 1"; exit 1; fi
 	sby -f -d $(FORMAL)/weakened/run $(WRITEBACK_SBY) weakened 2>&1 | tee $(FORMAL)/weakened.log || true
 	python3 formal/proof_result.py $(FORMAL)/weakened.log --expect fail --property fourth_entry_unused
+
+FETCH_RESET_SBY := formal/fetch_reset.sby
+FETCH_RESET_PATCH := tests/cases/faults/fetch_read_pointer_unreset.patch
+FETCH_RESET_STEPS := 33
+
+# Prove by BMC from any state that 16 reset cycles clear the block fetch's
+# read pointer, on a copy whose pointer has no reset
+proof-fetch-reset:
+	@echo "Proof: block fetch read pointer after a 16-cycle reset, with the pointer's reset removed"
+	rm -rf $(FORMAL)/fetch_reset/proof
+	mkdir -p $(FORMAL)/fetch_reset/proof/rtl
+	cp rtl/vrs_block_fetch.sv $(FORMAL)/fetch_reset/proof/rtl/
+	patch -p1 --fuzz=0 -d $(FORMAL)/fetch_reset/proof < $(FETCH_RESET_PATCH)
+	sby -f -d $(FORMAL)/fetch_reset/proof/run $(FETCH_RESET_SBY) proof 2>&1 | tee $(FORMAL)/fetch_reset.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset.log --expect pass --bounded $(FETCH_RESET_STEPS)
+
+# The same proof with a 15-cycle reset, which must fail with a counterexample
+proof-fetch-reset-weakened:
+	@echo "Negative run: block fetch read pointer after a 15-cycle reset, with the pointer's reset removed"
+	rm -rf $(FORMAL)/fetch_reset/weakened
+	mkdir -p $(FORMAL)/fetch_reset/weakened/rtl
+	cp rtl/vrs_block_fetch.sv $(FORMAL)/fetch_reset/weakened/rtl/
+	patch -p1 --fuzz=0 -d $(FORMAL)/fetch_reset/weakened < $(FETCH_RESET_PATCH)
+	sby -f -d $(FORMAL)/fetch_reset/weakened/run $(FETCH_RESET_SBY) weakened 2>&1 | tee $(FORMAL)/fetch_reset_weakened.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset_weakened.log --expect fail --property read_pointer_cleared --bounded $(FETCH_RESET_STEPS)
