@@ -19,7 +19,7 @@ OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
 OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat own-gates
 
-.PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef
+.PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef gate-mutants
 
 # Run every step, print each result, and fail if any step failed
 own-checks:
@@ -52,6 +52,16 @@ own-reset:
 	mkdir -p $(OWN)/reset
 	python3 scripts/reset_x_check.py --design $(OWN_DESIGN) --netlist $(OWN_TOP_SYNTH) --tile $(OWN_TILE_SYNTH) \
 	  --out $(OWN)/reset --simulate '$(simulate_rtl)' --gate-simulate '$(simulate_gates)' 2>&1 | tee $(OWN)/reset.log
+
+# Each new clock gate enable forced open and closed on the RTL, run through
+# the testbench until a run fails. The jobs share the Makefile's threads.
+GATE_MUTANT_JOBS ?= 4
+GATE_MUTANT_BENCH ?= tb/huchen_vrs_tb.sv
+gate-mutants: OWN_THREADS = $(shell echo $$(( $(THREADS) > $(GATE_MUTANT_JOBS) ? $(THREADS) / $(GATE_MUTANT_JOBS) : 1 )))
+gate-mutants:
+	mkdir -p $(OWN)
+	python3 scripts/gate_mutants.py --simulate '$(simulate_rtl)' --models $(KIT_CELL_MODELS) --bench $(GATE_MUTANT_BENCH) \
+	  --out build/gate_mutants --jobs $(GATE_MUTANT_JOBS) 2>&1 | tee $(OWN)/gate_mutants.log
 
 # Chain count, lengths, balance and coverage of both levels
 own-chains:
