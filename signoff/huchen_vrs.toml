@@ -295,6 +295,22 @@ patch = "tests/cases/faults/phase_runs_in_capture.patch"
 fails = "bench:run/test=shift_power"
 release = true
 
+# Survivor of release 3.0's mutants, caught by the edge check on every output
+[[fault]]
+name = "write_address_clock_inverted"
+patch = "tests/cases/faults/write_address_clock_inverted.patch"
+fails = "bench:run/test=workload"
+release = true
+
+# The read pointer of release 1.0's survivor, proved clear after a minimum
+# reset; one reset edge fewer must fail the proof
+[[fault]]
+name = "fetch_reset_one_edge_short"
+build = "sed -i 's/RESET_CYCLES = 16/RESET_CYCLES = 15/' formal/fetch_reset_top.sv"
+command = "make proof-fetch-reset"
+says = "FAIL proof"
+release = true
+
 # Release 3.0: 10% below release 2.1's 67.9 mW at the functional peak workload
 [[goal]]
 figure = "power_mw"

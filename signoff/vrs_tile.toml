@@ -87,6 +87,25 @@ patch = "tests/cases/faults/r14_tag_drop.patch"
 fails = "bench:run/test=mixed"
 release = true
 
+# Survivors of release 3.0's mutants, each with the check that catches it
+[[fault]]
+name = "table_read_decode_stuck"
+patch = "tests/cases/faults/table_read_decode_stuck.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+name = "write_banks_ungated"
+patch = "tests/cases/faults/write_banks_ungated.patch"
+fails = "bench:run/test=workload"
+release = true
+
+[[fault]]
+name = "write_address_ungated"
+patch = "tests/cases/faults/write_address_ungated.patch"
+fails = "bench:run/test=pairs"
+release = true
+
 # Release 3.0: 10% below release 2.1's 7.48 mW at the functional peak workload
 [[goal]]
 figure = "power_mw"
