@@ -12,8 +12,8 @@ the first layout because of R-14, and R-25 to R-31 come from a review of the
 changed specification by a reviewer who had only the requirements and that
 specification. R-32 comes from a mutant that survived the release 1.0 draw,
 R-33 to R-35 from the review of release 1.1, R-36 to R-38 from that of release
-2.0, R-39 to R-41 from that of release 2.1, and R-42 to R-44 from the work on
-release 3.0's clock gates.
+2.0, R-39 to R-41 from that of release 2.1, R-42 to R-44 from the work on
+release 3.0's clock gates, and R-45 to R-47 from the review of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +444,37 @@ numbering continues from the table above.
        on the four chains of their level.
      - Floorplan check ``scan:enable`` (``scan_en`` reaches every flop and
        gate); the 36-chain shift simulation
+   * - R-45
+     - Three mutants of release 3.0's draw survive (a group-table slot
+       decode, tile 1's write address gate on the inverted clock, tile 2's
+       read pointer without its reset), and no run catches the write bank
+       gates or the write address gate held open, because the bench was held
+       at release 2.1's for the power work.
+     - Medium
+     - A run that returns a color for the one free slot of each full table,
+       a check that every output changes only at a rising edge of ``clk``,
+       the write-hold rule below, and a proof for the read pointer. The RTL
+       is unchanged.
+     - ``+test=reset_core``; every run; ``make gate-mutants``; ``make
+       proof-fetch-reset`` and its weakened run; faults
+       ``table_read_decode_stuck``, ``write_address_clock_inverted``,
+       ``write_banks_ungated``, ``write_address_ungated``,
+       ``fetch_reset_one_edge_short``
+   * - R-46
+     - The interface gave no meaning to a write bank's data while its enable
+       is low, or to the address between writes, although release 3.0's
+       power figures rest on those flops holding.
+     - Medium
+     - The Interface document, section Tile-buffer writes, states that the
+       write outputs hold between writes while the core is out of reset and
+       ``scan_en`` is low, and that a tile buffer must not store a bank that
+       is not enabled.
+     - The bench's hold check in every run
+   * - R-47
+     - The thinnest margins of release 3.0 are flat setup +3.4 ps at SS
+       (``shd1_req_data[2]``) and flat hold +1.8 ps at FF in shift, and the
+       top's shift-power figure counts each tile at its functional power.
+     - Low
+     - None in this work, which changes no layout. The flat figures are met,
+       and the shift-power figure is an upper bound, as the README says.
+     - ``make own-flat``; the shift-power configuration of each level

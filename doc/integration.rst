@@ -430,14 +430,22 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, and each acts alone. Hold
-``rst_n`` low for at least 16 core cycles and ``axi_rst_n`` for at least 8 AXI
-cycles, with the clock running. Each is bounded to one core period into the
-block.
+``rst_n`` low through at least 16 consecutive rising edges of ``clk`` and
+``axi_rst_n`` for at least 8 AXI cycles, with the clock running. Each is
+bounded to one core period into the block.
 
 Reset the tile buffer and the shader array's channels to this block with the
 core domain. Requests in flight are lost in a core reset, and a color that
 returns afterwards may find its slot allocated to a new block and be written
 there.
+
+Tile-buffer writes
+------------------
+
+Store a write's banks only where ``tbuf<n>_wr_en`` is high. The write address
+and each bank's data hold between writes, so the tile buffer's write path can
+stay idle then, but a bank that is not enabled carries the data of an earlier
+write.
 
 Screen-tile slots
 -----------------

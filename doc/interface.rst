@@ -262,7 +262,7 @@ a few cycles after its port falls, as given below. Transfers accepted before
 then are lost with the rest of the domain's state, and a testbench should not
 judge the ports in that window.
 
-A core reset (``rst_n`` low for at least 16 core cycles, ``clk`` running)
+A core reset (``rst_n`` low at 16 or more consecutive rising edges of ``clk``)
 clears the tiles, the dealer, the input buffer and the counters. It reaches the
 top's logic at the third edge after ``rst_n`` falls and the tiles at the fifth.
 From then until ``desc_ready`` and ``shd<n>_ret_ready`` rise again no port

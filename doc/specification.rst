@@ -267,6 +267,17 @@ tile. The minimum lengths in the interface specification cover the two
 synchronizer flops, these two registers and the return queue's handshake with
 a wide margin.
 
+Between ``rst_n`` and the units of a tile there are four registers (the two
+synchronizer flops, the group register at the top and the tile's own) and no
+logic but the ``test_mode`` bypass. With the group clocks running in every
+cycle, as in func and capture, a unit therefore sees its reset at as many
+consecutive rising edges of ``clk`` as ``rst_n`` is held low at, and the
+minimum core reset holds it at 16. Release 1.0's surviving mutant, a read
+pointer of ``vrs_block_fetch`` without its reset, rests on that count: the
+pointer steps once a cycle in reset until it meets the write pointer at 0,
+within 16 edges from any state (Verification, section Survivors of release
+3.0).
+
 Port budgets
 ------------
 

@@ -36,7 +36,9 @@ Run                     What it checks
                         while the others run.
 ``+test=reset_core``    Core reset in mid-traffic, with read-ahead in
                         flight, and an access in the first cycle after;
-                        unallocated, repeated and out-of-range slots.
+                        unallocated, repeated and out-of-range slots, and
+                        a color for the one free slot of each full group
+                        table.
 ``+test=reset_axi``     AXI reset in each cycle of a transfer between the
                         clocks.
 ``+test=reset_both``    Both resets together and overlapping.
@@ -49,6 +51,13 @@ Run                     What it checks
 ``+test=shift_power``   Random scan data at the shift clock, for shift
                         power.
 ======================  ==================================================
+
+Two checks run in every run besides the scoreboard. Every output of the block
+must change only at a rising edge of ``clk``, because each comes from a flop,
+and a change at any other time fails the run. The write outputs must hold
+between writes as the Interface document, section Tile-buffer writes, gives
+it: out of reset, ``tbuf<n>_wr_addr`` changes only with ``tbuf<n>_wr_valid``
+and the data of bank ``p`` only with ``tbuf<n>_wr_en[p]``.
 
 The reference model (``model/vrs_model.py``) writes the directed cases in
 ``tests/cases/``. ``python3 model/vrs_model.py check`` runs its own worked
@@ -72,7 +81,8 @@ at the ports:
   steps once a cycle while the tile is held in reset and reaches 0 within 15
   cycles. The minimum core reset of 16 cycles always returns it to 0, and the
   only difference before that is the read address while the read strobe is
-  low, which has no meaning.
+  low, which has no meaning. ``make proof-fetch-reset`` proves the first part
+  (Survivors of release 3.0).
 - A stuck bit in the comparison of the return queue's room for its fourth
   entry in ``vrs_writeback``. The ready rule never lets a color arrive while
   three are queued, so the comparison is not reached. Release 2.0 removes
@@ -579,7 +589,8 @@ that survive force open the write bank gates and the write address gate.
 They change the write data of a bank that is not enabled, and the address
 while no write is valid, which the interface gives no meaning, so only the
 power differs. A bench check that those outputs hold between writes would
-catch them, but it would add a rule that the interface does not make.
+catch them, but it would add a rule that the interface does not make. The
+next section adds that rule and its check.
 
 ``make own-gates`` times the enable of every clock gate of both levels at SS
 and FF, one corner a session. Its fault ``gate_enable_slowed`` scales the
@@ -619,3 +630,112 @@ writeback, because it had no model of the clock gate cell. ``26e38a3`` adds
 the model and changes no design file. The release checks were made in the
 working checkout, on layouts whose final DEFs have the same checksums as the
 release clone's.
+
+Survivors of release 3.0
+------------------------
+
+Release 3.0 was measured on release 2.1's bench, which was held unchanged so
+that the power workload and every functional check stayed as released. Three
+mutants of the sign-off's draw and two of the twenty hand mutants of the new
+clock gates were caught by no run. Each now has a check or a proof, on release
+3.0's RTL and layouts as they are: the lock holds ``rtl/`` as it is at
+``26e38a3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Survivor
+     - Check or proof
+     - Caught by
+   * - Tile draw: the slot decode of one entry in the group table's
+       ``read_allocated`` stuck at 1, so a color for a free slot reads as
+       allocated while that entry is held
+     - ``+test=reset_core`` holds every color until each tile's table is
+       full and no request is left, frees one slot, and returns a color for
+       it on lane 0 and then on lane 1 alone. Both must be dropped with no
+       write, and ``DROP_COUNT`` and ``STATUS.DROPPED`` must count them. A
+       second round first gives the free slot to a new request, so that
+       every slot is held in one of the rounds. It runs on all eight tiles.
+     - ``+test=reset_core``; fault ``table_read_decode_stuck`` (entry 70,
+       read port 1)
+   * - Top draw: tile 1's write address gate on the inverted clock, which
+       loads at the falling edge the value of the next rising one
+     - Every output of the block must change only at a rising edge of
+       ``clk``, in every run, on the RTL and on both netlists that the
+       sign-off simulates
+     - Every run; first ``+test=pairs`` in the draw; fault
+       ``write_address_clock_inverted``
+   * - Hand mutants: the write bank gates and the write address gate held
+       open, so that the data of a bank that is not written, and the
+       address between writes, follow the return queue's head
+     - The Interface document, section Tile-buffer writes, now says that
+       the write outputs hold between writes, and the bench checks it in
+       every judged cycle
+     - ``+test=workload`` (banks) and ``+test=random +seed=1`` (address);
+       faults ``write_banks_ungated`` and ``write_address_ungated``
+   * - Top draw: tile 2's read pointer in ``vrs_block_fetch`` without its
+       reset, release 1.0's survivor
+     - ``make proof-fetch-reset``: on a copy of the unit patched with
+       ``tests/cases/faults/fetch_read_pointer_unreset.patch``, from any
+       start state and with every other input free, 16 reset edges leave
+       the pointer at 0 and the read strobe low in the first cycle out of
+       reset. ``make proof-fetch-reset-weakened`` holds the reset for 15
+       edges and must fail.
+     - The proof passes by a bounded run of 33 solver steps (two a clock
+       cycle); the weakened run fails at step 29. Fault
+       ``fetch_reset_one_edge_short``
+
+The read pointer's mutant stays a survivor of the draw, because the only port
+that it changes is ``tbuf<n>_rd_addr`` while ``tbuf<n>_rd_valid`` is low,
+during the reset and in the first cycle after it. The interface gives the
+read address no meaning then, and the proof shows that nothing else differs
+once the reset of the specification's minimum length has ended
+(Specification, section Resets). The proof covers the fetch unit alone. That
+the unit sees 16 reset edges follows from the four registers between
+``rst_n`` and the unit, which the Specification lists, and not from a proof.
+
+The new free-slot run does not depend on the entry that the draw picked. The
+decode was stuck at 1 for each of the 81 entries on each read port in turn
+(162 copies of ``vrs_group_table``, each with the term ``(read_slot[k] ==
+7'(i))`` ORed with a match on one entry and port), and ``+test=reset_core``
+failed on every copy in the simulator. That sweep was run by hand and is not
+a make target.
+
+``make gate-mutants`` (``scripts/gate_mutants.py``) makes the twenty hand
+mutants of release 3.0's gate enables repeatable. It forces each of the ten
+new gate groups open and closed on a copy of the RTL, runs the bench's twelve
+runs in order until one fails, and passes only when all twenty are caught and
+the unmutated design passes every run first. It is part of ``make ci``. With
+release 2.1's bench it gives ``FAIL gate mutants: 18 of 20 caught
+(survivors: writeback_address_open, writeback_bank_open)``, and with the new
+bench ``PASS gate mutants: 20 of 20 caught``.
+
+On the release RTL with the new bench, coverage is 100% of 202 lines and 69
+branches in the tile and of 400 lines and 146 branches at the top. The tile's
+draw catches 30 of 30 and 20 of 20 in control logic, and the top's 30 of 30
+and 19 of 20, the read pointer's mutant being the one survivor.
+
+These runs were made on commit ``287a454`` (bench, proof, gate mutants and
+faults) in the working checkout, on release 3.0's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` at both
+       levels
+     - Every check passes; coverage 100%; mutants 30 of 30 and 20 of 20
+       (tile), 30 of 30 and 19 of 20 (top)
+   * - ``signoff run --only gatesim`` at both levels, on release 3.0's
+       synthesized and final netlists
+     - Every run passes on both netlists from three random starts and from
+       all ones (24 items at each level)
+   * - ``make gate-mutants``
+     - ``PASS gate mutants: 20 of 20 caught``, 5.5 s
+   * - ``make proof-fetch-reset proof-fetch-reset-weakened``
+     - ``PASS proof: bounded, no assertion fails in steps 0 to 32 (33
+       steps)``; ``PASS negative run: fetch_reset_top.read_pointer_cleared
+       fails at step 29``
