@@ -739,3 +739,13 @@ faults) in the working checkout, on release 3.0's build:
      - ``PASS proof: bounded, no assertion fails in steps 0 to 32 (33
        steps)``; ``PASS negative run: fetch_reset_top.read_pointer_cleared
        fails at step 29``
+   * - ``make signoff`` on a clean clone of ``68bc3c6``
+     - Both levels ``SIGNOFF PASS`` with the new bench on both netlists, the
+       shift runs, the 36-chain shift simulation, every own check and
+       ``make views-check`` pass, in 42 min 54 s. Final DEFs equal release
+       3.0's; the GDS files differ only in their time stamps
+   * - ``signoff run --release`` at both levels, on release 3.0's layouts
+     - ``SIGNOFF PASS``, 6 faults caught in the tile and 14 at the top, the
+       five new ones among them
+   * - ``.ci/run`` on a clean clone of ``68bc3c6``, empty home
+     - Passed in 781 s on 6 threads
