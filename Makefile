@@ -171,10 +171,11 @@ vrs_tile-signoff: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
 # activity from the peak workload on the RTL. The clock gate's cell model is
 # the kit's.
 KIT_CELL_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$(call stamp,build/workload/vcd.inputs,$(TOP_RTL) tb/huchen_vrs_tb.sv,)
+WORKLOAD_ARGS := +test=workload +period_ns=0.909
+$(call stamp,build/workload/vcd.inputs,$(TOP_RTL) tb/huchen_vrs_tb.sv,$(WORKLOAD_ARGS))
 
 $(WORKLOAD_VCD): build/workload/vcd.inputs
-	$(call dump_rtl,$@) $(KIT_CELL_MODELS) $(TOP_RTL) tb/huchen_vrs_tb.sv --top huchen_vrs_tb +test=workload 2>&1 \
+	$(call dump_rtl,$@) $(KIT_CELL_MODELS) $(TOP_RTL) tb/huchen_vrs_tb.sv --top huchen_vrs_tb $(WORKLOAD_ARGS) 2>&1 \
 	  | tee build/workload/workload.log | tail -n 3
 
 vrs_tile-estimate: $(TILE)/cts.odb $(WORKLOAD_VCD)

@@ -2,8 +2,9 @@
 
 source constraints/huchen_vrs_procs.sdc
 
-# Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock, 1.1 GHz
+set core_period 909
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Define axi_clk on the AXI gate's output. The gate passes the core edges that
 # end a cycle with axi_clk_en high, every other edge in normal use.

@@ -9,5 +9,5 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/huchen_vrs_electrical.sdc
 source constraints/huchen_vrs_ports.sdc
 
-set reset_bound 1000
+set reset_bound $core_period
 source constraints/huchen_vrs_resets.sdc

@@ -16,4 +16,4 @@ set_port_budget $core_outside 500 {desc_* axi_clk_en}
 set_port_budget $axi_outside 900 {s_axi_*}
 
 # Scan ports carry 40% of the core period, as they do of the shift period
-set_port_budget $core_outside 400 {scan_in* scan_out*}
+set_port_budget $core_outside [expr {0.4 * $core_period}] {scan_in* scan_out*}

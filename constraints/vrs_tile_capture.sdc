@@ -1,6 +1,6 @@
 # vrs_tile capture mode
 
-set clock_period 1000
+set clock_period 909
 source constraints/vrs_tile_clock.sdc
 
 # Hold test_mode high and scan_en low: capture pulses run at the functional rate with the chains parked

@@ -1,6 +1,6 @@
 # vrs_tile constraints for synthesis and layout
 
-set clock_period 1000
+set clock_period 909
 source constraints/vrs_tile_clock.sdc
 
 set budget(tbuf) 700

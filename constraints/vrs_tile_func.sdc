@@ -1,6 +1,6 @@
 # vrs_tile functional mode
 
-set clock_period 1000
+set clock_period 909
 source constraints/vrs_tile_clock.sdc
 
 # Hold test_mode and scan_en low: both are static and deasserted in functional operation
