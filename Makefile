@@ -55,7 +55,7 @@ $(call stamp,$(TILE)/views.inputs,$(TILE_SETUP) $(TILE_SDC) flow/tile/views.tcl,
 $(call stamp,$(TILE)/report.inputs,$(TILE_SETUP) $(TILE_SDC) flow/tile/report.tcl,$(layout_settings))
 $(call stamp,$(TILE)/check.inputs,$(TILE_SETUP) scripts/check_tile_floorplan.tcl scripts/check_spares.tcl,)
 $(call stamp,$(TILE)/equiv.inputs,$(TILE_RTL) flow/lib/kit.tcl tools/equiv.mk tools/equiv_job.py,$(equivalence_settings))
-$(call stamp,$(TILE)/stream.inputs,$(KLAYOUT_TECH) $(STREAM_SCRIPT) $(TILE_LEF) $(TILE_GDS),)
+$(call stamp,$(TILE)/stream.inputs,$(KLAYOUT_TECH) $(STREAM_SCRIPT) flow/views/gds_fixed_time.py $(TILE_LEF) $(TILE_GDS),)
 
 $(TILE)/synth.v: $(TILE)/synth.inputs
 	$(call synthesize,vrs_tile,$(TILE_RTL),constraints/vrs_tile_flow.sdc,rst_n,,,$(TILE)) 2>&1 | tee $(TILE)/synth.log
@@ -81,7 +81,8 @@ $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/route.odb $(TILE)
 	$(call layout,flow/tile/eco.tcl) 2>&1 | tee $(TILE)/eco.log
 
 # GDS from the final DEF and the kit's cell layouts, streamed by KLayout with
-# a copy of the platform's technology whose LEF paths count from the DEF's folder
+# a copy of the platform's technology whose LEF paths count from the DEF's
+# folder, and written again with zero time stamps so that reruns compare whole
 $(TILE)/klayout.lyt: $(TILE)/stream.inputs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
 	  --lef-files $(TILE_LEF) --reference-dir $(TILE)
@@ -90,7 +91,8 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt $(TILE)/stream.inputs
 	klayout -zz -rd design_name=vrs_tile -rd in_def=$(TILE)/final.def -rd 'in_files=$(TILE_GDS)' \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(TILE)/klayout.lyt -rd out_file=$(TILE)/final.new.gds \
 	  -r $(STREAM_SCRIPT) 2>&1 | tee $(TILE)/stream.log
-	mv $(TILE)/final.new.gds $@
+	python3 flow/views/gds_fixed_time.py $(TILE)/final.new.gds $@
+	rm $(TILE)/final.new.gds
 
 # Views for the top, each corner in a session of its own; the LEF and the
 # tile-buffer pin order come from the SS session

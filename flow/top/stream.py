@@ -74,7 +74,11 @@ def main():
     if extra:
         sys.exit(f"stream: top cells besides {args.top}: {' '.join(extra[:10])}")
 
-    layout.write(args.output)
+    # Write zero time stamps, so that two streams of one DEF are equal
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"Stream: wrote {args.output}, {top.child_cells()} cells under {args.top}, "
           f"{sum(1 for _ in top.each_inst())} instances")
 
