@@ -44,22 +44,22 @@ its timing, and sets the write error for a refused write. The script takes
 the kit whose free gates hold the edit and lie nearest the changed cells:
 kit 0 of the ``west_end`` cluster, 19.6 um from them.
 
-=========================  ==========  ==============================  ===========
-Spare                      Cell        Output net, function            Wire (um)
-=========================  ==========  ==============================  ===========
-``spare_west_end_1_kit0``  NAND2x2     ``reserved_n``: not WDATA[2:1]   0.25
-                                       both high
-``spare_west_end_2_kit0``  NAND2x2     ``combine_write_n``: no COMBINE  1.52
-                                       write with WSTRB[0]
-``spare_west_end_5_kit0``  NOR2x2      ``refused``                      4.23
-``spare_west_end_15_kit0`` INVx2       ``refused_n``                    3.60
-``spare_west_end_11_kit0`` AO22x2      ``operation0_data``              18.37
-``spare_west_end_13_kit0`` AO22x2      ``operation1_data``              20.90
-``spare_west_end_12_kit0`` AO22x2      ``operation2_data``              21.87
-``spare_west_end_14_kit0`` INVx2       ``error_keep_n``                 0.46
-``spare_west_end_3_kit0``  NAND2x2     ``error_next``: write_error's    25.58
-                                       next state
-=========================  ==========  ==============================  ===========
+==========================  ==========  ==============================  ===========
+Spare                       Cell        Output net, function            Wire (um)
+==========================  ==========  ==============================  ===========
+``spare_west_end_1_kit0``   NAND2x2     ``reserved_n``: not WDATA[2:1]   0.25
+                                        both high
+``spare_west_end_2_kit0``   NAND2x2     ``combine_write_n``: no         1.52
+                                        COMBINE write with WSTRB[0]
+``spare_west_end_5_kit0``   NOR2x2      ``refused``                      4.23
+``spare_west_end_15_kit0``  INVx2       ``refused_n``                    3.60
+``spare_west_end_11_kit0``  AO22x2      ``operation0_data``              18.37
+``spare_west_end_13_kit0``  AO22x2      ``operation1_data``              20.90
+``spare_west_end_12_kit0``  AO22x2      ``operation2_data``              21.87
+``spare_west_end_14_kit0``  INVx2       ``error_keep_n``                 0.46
+``spare_west_end_3_kit0``   NAND2x2     ``error_next``: write_error's    25.58
+                                        next state
+==========================  ==========  ==============================  ===========
 
 The output nets carry the prefix ``eco_refuse_``. The edit changes 19 nets:
 the 9 new ones above, the three ``WDATA`` nets and three operation register
@@ -107,17 +107,17 @@ Before and after
 Sign-off figures of the top, release 2.0 (``signoff/huchen_vrs.toml``) against
 release 2.1 (``signoff/huchen_vrs_eco.toml``), in ps:
 
-=========  ======  ===========  ===========  =============================================
-Mode       Corner  Setup        Hold         Worst path after the ECO
-=========  ======  ===========  ===========  =============================================
-func       SS      26.2, 26.2   49.4, 49.3   setup ``tbuf2_wr_credit``, hold core reset
-                                             synchronizer
-func       FF      166.1, 166.2 14.9, 15.0   hold ``tbuf1_wr_credit``
-capture    SS      26.2, 26.2   49.4, 49.3   as func
-capture    FF      166.1, 166.2 14.9, 15.0   as func
-shift      SS      550.9, 550.9 49.4, 49.3   setup ``blk_rate`` of tile 3
-shift      FF      872.3, 872.3 15.1, 15.1   hold ``u_counters`` scan path
-=========  ======  ===========  ===========  =============================================
+=========  ======  ============  ===========  =============================================
+Mode       Corner  Setup         Hold         Worst path after the ECO
+=========  ======  ============  ===========  =============================================
+func       SS      26.2, 26.2    49.4, 49.3   setup ``tbuf2_wr_credit``, hold core reset
+                                              synchronizer
+func       FF      166.1, 166.2  14.9, 15.0   hold ``tbuf1_wr_credit``
+capture    SS      26.2, 26.2    49.4, 49.3   as func
+capture    FF      166.1, 166.2  14.9, 15.0   as func
+shift      SS      550.9, 550.9  49.4, 49.3   setup ``blk_rate`` of tile 3
+shift      FF      872.3, 872.3  15.1, 15.1   hold ``u_counters`` scan path
+=========  ======  ============  ===========  =============================================
 
 =====================================  ======================  ======================
 Figure                                 Release 2.0             Release 2.1
