@@ -367,7 +367,7 @@ numbering continues from the table above.
      - Low
      - The release 2.0 table gives the placed cells of each level with and
        without spares.
-     - README
+     - Release 2.0 record, section Results
    * - R-36
      - The spare plan of release 2.0 was sized for an edit like release 1.1's
        but had not carried one, so a kind, a count or a distance could be

@@ -232,3 +232,66 @@ Not checked
   against 11.6 fF, and gave flat hold at FF +3.9 ps and flat setup at SS
   +19.4 ps, against +2.3 and +21.7 ps, a gain too small to rebuild the
   release for.
+
+Results
+-------
+
+Every figure below comes from release run 1.1: ``make signoff`` on a clean
+checkout of commit ``d52454f``, which rebuilt release 1.0 as before, applied the
+ECO to the released top (``build/huchen_vrs_eco/``), and ran the sign-off
+command on the ECO's configuration and its shift-power configuration, the
+views of release 1.1 with their checks, and the own checks of the ECO layout.
+The tile is release 1.0's. The change from 1.0 is given in brackets where a
+figure moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Top, release 1.1
+   * - Setup slack, SS, every mode
+     - 0 ps or more
+     - +30.6 ps (1.0: +34.5 ps)
+   * - Hold slack, SS and FF, every mode
+     - 0 ps or more
+     - +12.5 ps (1.0: +14.8 ps)
+   * - Flat timing across both levels (own check)
+     - 0 ps or more
+     - setup +21.7 ps at SS, hold +2.3 ps at FF (1.0: +22.1 and +6.0 ps)
+   * - Throughput, latency, requests per cycle
+     - as release 1.0
+     - as release 1.0 (128 pixels per cycle, 4 and 3 cycles, 1.00)
+   * - Static IR drop, functional peak workload
+     - 1.8% top, 2.4% summed
+     - 0.89%, summed with the tile 1.27%
+   * - Static IR drop, shift with random scan data
+     - 1.8% top, 2.4% summed
+     - 0.69%, summed with the tile 0.82%
+   * - Power, functional peak workload
+     - (figure)
+     - 67.1 mW with the eight tiles (1.0: 67.0 mW)
+   * - Die area
+     - 57,300 um2
+     - 56,995 um2, unchanged
+   * - ECO: cells added, removed, resized, moved
+     - 110 at most, 0, 0, 0
+     - 107, 0, 0, 0
+   * - ECO: nets routed again
+     - 245 at most
+     - 242
+   * - Ports, pins, pin order, outline, clock tree, placement
+     - unchanged from 1.0
+     - unchanged (``frozen``)
+   * - SLVT share of cells, hold buffers
+     - 35% at most, under 8%
+     - 5.6%, 4.1%
+   * - Scan chains, 36-chain shift simulation
+     - 4 per level, 1,200 flops at most
+     - 4 of 272 to 273, all 36 chains pass
+   * - Router violations, DRC, LVS
+     - none
+     - none
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, with the tile's release 1.0 sign-off taken by ``levels``

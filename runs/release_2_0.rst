@@ -249,3 +249,97 @@ Not checked
 
 - A metal-only ECO with the spares was not tried on this release.
 - Device-level LVS, as in release 1.0 (no ASAP7 deck).
+
+Results
+-------
+
+Every figure below comes from release run 2.0: ``make signoff`` on a clean
+checkout of ``4fd379c``, which rebuilt both levels from the RTL to GDS and the
+hand-off views, ran the sign-off command on each level and its shift-power
+configuration, then the own checks. Release 1.1's figure is given in brackets
+where it moved, the tile's being release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Tile
+     - Top
+   * - Setup slack, SS, every mode
+     - 0 ps or more
+     - +29.4 ps (+50.4)
+     - +26.2 ps (+30.6)
+   * - Hold slack, SS and FF, every mode
+     - 0 ps or more
+     - +9.5 ps (+5.9)
+     - +14.9 ps (+12.5)
+   * - Flat timing across both levels (own check)
+     - 0 ps or more
+     - setup +11.0 ps at SS, hold +4.5 ps at FF (+21.7 and +2.3)
+     -
+   * - Throughput, latency, requests per cycle
+     - 128 pixels per cycle, 6 and 5 cycles, one per cycle
+     - 128, 4 and 3 cycles, 1.00 on every tile
+     -
+   * - Static IR drop, functional peak workload
+     - 0.6% tile, 1.8% top
+     - 0.40% (0.38%)
+     - 0.92% (0.89%), summed 1.32% of 2.4%
+   * - Static IR drop, shift with random scan data
+     - 0.6% tile, 1.8% top
+     - 0.15% (0.13%)
+     - 0.70% (0.69%), summed 0.85% of 2.4%
+   * - Power, functional peak workload
+     - (figure)
+     - 7.48 mW a tile (7.37 mW)
+     - 67.9 mW with the eight tiles (67.1 mW)
+   * - Die area
+     - 5,600 um2 tile, 57,300 um2 top
+     - 5,593.5 um2, unchanged
+     - 56,995 um2, unchanged
+   * - Placed cells with spares
+     - about 190,000 in all (estimate)
+     - 18,935 (18,058)
+     - 17,966 of its own (18,449); 169,446 with the tiles (162,913)
+   * - Placed cells without spares
+     -
+     - 18,550
+     - 17,561 of its own; 165,961 with the tiles
+   * - Spare cells (kits of 17 gates and a tie cell)
+     - about 2% of a level's cells
+     - 385 in 7 clusters, 357 gates
+     - 405 in 9 clusters, 374 gates
+   * - SLVT share of cells
+     - 35% at most
+     - 1.9% (1.6%)
+     - 7.5% (5.6%)
+   * - Hold buffers, share of cell area
+     - under 8%
+     - 2.9% (2.6%)
+     - 1.8% (4.1%)
+   * - Scan chains, 36-chain shift simulation
+     - 4 per level, 1,200 flops at most
+     - 4 of 1,159
+     - 4 of 272 to 273; all 36 chains pass
+   * - Router violations, DRC, LVS
+     - none
+     - none
+     - none
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+
+The IR drops are at the workload's own power. The limit of 3% at 1.25 times
+that power is 2.4% at it, shared as 0.6% in a tile and 1.8% at the top.
+
+Release 2.0 is commit ``4fd379c``. On its release run both levels end in
+``SIGNOFF PASS`` with the die-area goals in, the shift-power configurations
+pass ``power`` and ``ir``, the shift simulation of all 36 chains on the final
+netlists passes load, a two-edge capture and unload with the offset group
+clocks, the IR drop is within its share per mode at each level and summed,
+every own check passes, flat timing included, and the return queue's proof
+passes. ``signoff run --release`` passed on both levels, with the release
+faults planted, on layouts whose final DEFs match the release run's
+(``doc/verification.rst``, section Release 2.0).

@@ -226,3 +226,81 @@ Not run: a GDS-level check that the edit's wires keep twice the spacing from
 the clock trunks. The router kept the rule and the stage reports the nearest
 gaps above, but the sign-off's routing check holds non-default nets to the
 LEF's spacing only.
+
+Results
+-------
+
+Every figure below comes from release run 2.1: ``make signoff`` on a clean
+checkout of ``c005367``, which rebuilt release 2.0 at both levels from the RTL
+to GDS with its sign-off, views and own checks, then applied the ECO to the
+released top (``build/huchen_vrs_eco/``) and ran the sign-off command on the
+ECO's configuration and its shift-power configuration, the 2.1 views with
+their checks and comparison, and the own checks of the ECO layout. The tile
+is release 2.0's. Release 2.0's figure is given in brackets where it moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Top, release 2.1
+   * - Setup slack, SS, every mode
+     - 0 ps or more
+     - +26.2 ps, unchanged
+   * - Hold slack, SS and FF, every mode
+     - 0 ps or more
+     - +15.0 ps (+14.9)
+   * - Flat timing across both levels (own check)
+     - 0 ps or more
+     - setup +6.9 ps at SS at ``shd1_req_valid`` (+11.0 at ``scan_out[26]``),
+       hold +5.5 ps at FF (+4.5); no data path slower (see below)
+   * - Cells added, removed, moved, resized (frozen goals)
+     - 0 each
+     - 0, 0, 0, 0
+   * - Nets routed again (frozen goal)
+     - 19, the nets that the edit changes
+     - 19, on M2 to M4
+   * - Masks changed
+     - (figure)
+     - 6: V1, M2, V2, M3, V3, M4
+   * - Spare gates used
+     - (figure)
+     - 9 of kit 0 of ``west_end``, 365 of 374 left
+   * - Throughput, latency, requests per cycle
+     - 128 pixels per cycle, 6 and 5 cycles, one per cycle
+     - 128, 4 and 3 cycles, 1.00 on every tile
+   * - Static IR drop, functional peak workload
+     - 1.8% top, 2.4% summed
+     - 0.92%, summed 1.32%, unchanged
+   * - Static IR drop, shift with random scan data
+     - 1.8% top, 2.4% summed
+     - 0.70%, summed 0.85%, unchanged
+   * - Power, functional peak workload
+     - (figure)
+     - 67.9 mW with the eight tiles, unchanged
+   * - Scan chains, 36-chain shift simulation
+     - 4 per level, 1,200 flops at most
+     - 4 of 272 to 273; all 36 chains pass on the 2.1 netlist
+   * - Router violations, DRC, LVS
+     - none
+     - none
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS (ECO configuration), tile PASS
+
+Flat setup fell because the port budgets count from the register nearest
+the mean clock arrival: the edit moved the mean by 0.1 ps, another register
+became the reference, and the reconvergence credit of each port path changed
+with it. ``shd1_req_valid`` arrives 0.2 ps earlier than in 2.0 but lost 17.3
+ps of credit, and ``scan_out[26]`` rose to +31.3 ps (section Before and after).
+Die area, placed cells, SLVT share and hold buffers are release 2.0's.
+
+Release 2.1 is commit ``c005367``. On its release run release 2.0 is rebuilt
+and signed off as in its own release run, and the ECO's configuration ends in
+``SIGNOFF PASS`` in func, capture and shift at SS and FF with its frozen goals
+met, its shift-power configuration passes ``power`` and ``ir``, the 36-chain
+shift simulation passes on the 2.1 netlist, the IR drop is within its share
+per mode at the top and summed, and every own check of the ECO layout passes,
+flat timing included. ``signoff run --release`` passed on the ECO's
+configuration, with its three faults planted, on layouts whose final DEFs
+match the release run's (``doc/verification.rst``, section Release 2.1).

@@ -113,3 +113,48 @@ Not run or left open
 - Nothing here touches the thin margins of release 3.0 (flat setup +3.4 ps,
   flat hold +1.8 ps) or the top's shift-power figure, which counts each tile
   at its functional power.
+
+Results
+-------
+
+Release 3.0 was measured on release 2.1's bench. Each mutant that it left has
+since got a check or a proof on release 3.0's design as it is
+(``doc/verification.rst``, section Survivors of release 3.0). The figures
+below come from run verify-3.0-function, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the bench of commit ``287a454`` and
+release 3.0's RTL, and from ``make gate-mutants`` and ``signoff run
+--release`` on the same sources. Release 3.0's figure is given in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Tile
+     - Top
+   * - Coverage, lines and branches
+     - 90% each
+     - 100% of 202 and 69 (unchanged)
+     - 100% of 400 and 146 (unchanged)
+   * - Mutants of the draw caught
+     - 26 of 30
+     - 30 of 30 (29)
+     - 30 of 30 (29)
+   * - Mutants in control logic caught
+     - 14 of 20
+     - 20 of 20 (20)
+     - 19 of 20 (19), the read pointer answered by a proof
+   * - Hand mutants of the clock gate enables caught
+     - every one
+     - 20 of 20 at both levels (18)
+     -
+   * - Release faults caught
+     - every one
+     - 6 (3)
+     - 14 (12)
+
+``make signoff`` on a clean clone of ``68bc3c6``, the last commit that changes
+a file that the build reads, gave ``SIGNOFF PASS`` at both levels with the new
+bench on both netlists, and every figure and final DEF checksum of release
+3.0's release run (run verify-3.0-release). The GDS files differ from that
+run's only in their time stamps.
