@@ -26,25 +26,36 @@ proof-writeback-weakened:
 
 FETCH_RESET_SBY := formal/fetch_reset.sby
 FETCH_RESET_PATCH := tests/cases/faults/fetch_read_pointer_unreset.patch
-FETCH_RESET_STEPS := 33
+FETCH_RESET_FUNC_STEPS := 41
+FETCH_RESET_CAPTURE_STEPS := 37
 
-# Prove by BMC from any state that 16 reset cycles clear the block fetch's
-# read pointer, on a copy whose pointer has no reset
+# Prove by BMC from any state that 16 cycles of rst_n clear the read pointer
+# of every tile's block fetch, on a copy whose pointer has no reset, through
+# the reset synchronizer, the group registers and the tiles' own registers
 proof-fetch-reset:
-	@echo "Proof: block fetch read pointer after a 16-cycle reset, with the pointer's reset removed"
+	@echo "Proof: block fetch read pointer after a 16-cycle rst_n, with the pointer's reset removed"
 	rm -rf $(FORMAL)/fetch_reset/proof
 	mkdir -p $(FORMAL)/fetch_reset/proof/rtl
 	cp rtl/vrs_block_fetch.sv $(FORMAL)/fetch_reset/proof/rtl/
 	patch -p1 --fuzz=0 -d $(FORMAL)/fetch_reset/proof < $(FETCH_RESET_PATCH)
-	sby -f -d $(FORMAL)/fetch_reset/proof/run $(FETCH_RESET_SBY) proof 2>&1 | tee $(FORMAL)/fetch_reset.log || true
-	python3 formal/proof_result.py $(FORMAL)/fetch_reset.log --expect pass --bounded $(FETCH_RESET_STEPS)
+	@echo "Func, test_mode low"
+	sby -f -d $(FORMAL)/fetch_reset/proof/func $(FETCH_RESET_SBY) func_proof 2>&1 | tee $(FORMAL)/fetch_reset_func.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset_func.log --expect pass --bounded $(FETCH_RESET_FUNC_STEPS)
+	@echo "Capture, test_mode high"
+	sby -f -d $(FORMAL)/fetch_reset/proof/capture $(FETCH_RESET_SBY) capture_proof 2>&1 | tee $(FORMAL)/fetch_reset_capture.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset_capture.log --expect pass --bounded $(FETCH_RESET_CAPTURE_STEPS)
 
-# The same proof with a 15-cycle reset, which must fail with a counterexample
+# The same proof with a 15-cycle rst_n, which must fail with a counterexample
+# in both modes
 proof-fetch-reset-weakened:
-	@echo "Negative run: block fetch read pointer after a 15-cycle reset, with the pointer's reset removed"
+	@echo "Negative run: block fetch read pointer after a 15-cycle rst_n, with the pointer's reset removed"
 	rm -rf $(FORMAL)/fetch_reset/weakened
 	mkdir -p $(FORMAL)/fetch_reset/weakened/rtl
 	cp rtl/vrs_block_fetch.sv $(FORMAL)/fetch_reset/weakened/rtl/
 	patch -p1 --fuzz=0 -d $(FORMAL)/fetch_reset/weakened < $(FETCH_RESET_PATCH)
-	sby -f -d $(FORMAL)/fetch_reset/weakened/run $(FETCH_RESET_SBY) weakened 2>&1 | tee $(FORMAL)/fetch_reset_weakened.log || true
-	python3 formal/proof_result.py $(FORMAL)/fetch_reset_weakened.log --expect fail --property read_pointer_cleared --bounded $(FETCH_RESET_STEPS)
+	@echo "Func, test_mode low"
+	sby -f -d $(FORMAL)/fetch_reset/weakened/func $(FETCH_RESET_SBY) func_weakened 2>&1 | tee $(FORMAL)/fetch_reset_func_weakened.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset_func_weakened.log --expect fail --property read_pointer_cleared --bounded $(FETCH_RESET_FUNC_STEPS)
+	@echo "Capture, test_mode high"
+	sby -f -d $(FORMAL)/fetch_reset/weakened/capture $(FETCH_RESET_SBY) capture_weakened 2>&1 | tee $(FORMAL)/fetch_reset_capture_weakened.log || true
+	python3 formal/proof_result.py $(FORMAL)/fetch_reset_capture_weakened.log --expect fail --property read_pointer_cleared --bounded $(FETCH_RESET_CAPTURE_STEPS)
