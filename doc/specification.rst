@@ -269,14 +269,17 @@ a wide margin.
 
 Between ``rst_n`` and the units of a tile there are four registers (the two
 synchronizer flops, the group register at the top and the tile's own) and no
-logic but the ``test_mode`` bypass. With the group clocks running in every
-cycle, as in func and capture, a unit therefore sees its reset at as many
-consecutive rising edges of ``clk`` as ``rst_n`` is held low at, and the
-minimum core reset holds it at 16. Release 1.0's surviving mutant, a read
-pointer of ``vrs_block_fetch`` without its reset, rests on that count: the
+logic but the ``test_mode`` bypass, which skips the two synchronizer flops.
+With the group clocks running in every cycle, as in func and capture, a unit
+sees its reset at as many consecutive rising edges of ``clk`` as ``rst_n`` is
+held low at. The unit's reset follows ``rst_n`` four edges later in func and
+two edges later with ``test_mode`` high, so the minimum core reset holds every
+unit for 16 edges in both modes. Release 1.0's surviving mutant, a read
+pointer of ``vrs_block_fetch`` without its reset, rests on that count. The
 pointer steps once a cycle in reset until it meets the write pointer at 0,
-within 16 edges from any state (Verification, section Survivors of release
-3.0).
+which takes at most 16 edges from any state. The block fetch's reset proof
+starts at ``rst_n`` and checks both the count and the pointer through the
+RTL of these registers (Verification, section Survivors of release 3.0).
 
 Port budgets
 ------------

@@ -676,14 +676,19 @@ clock gates were caught by no run. Each now has a check or a proof, on release
        faults ``write_banks_ungated`` and ``write_address_ungated``
    * - Top draw: tile 2's read pointer in ``vrs_block_fetch`` without its
        reset, release 1.0's survivor
-     - ``make proof-fetch-reset``: on a copy of the unit patched with
-       ``tests/cases/faults/fetch_read_pointer_unreset.patch``, from any
-       start state and with every other input free, 16 reset edges leave
-       the pointer at 0 and the read strobe low in the first cycle out of
-       reset. ``make proof-fetch-reset-weakened`` holds the reset for 15
-       edges and must fail.
-     - The proof passes by a bounded run of 33 solver steps (two a clock
-       cycle); the weakened run fails at step 29. Fault
+     - ``make proof-fetch-reset`` drives ``rst_n`` into ``vrs_clock_ctrl``
+       and eight ``vrs_tile`` instances, wired to the group clocks and reset
+       bits as at the top. Each tile's block fetch is patched with
+       ``tests/cases/faults/fetch_read_pointer_unreset.patch``. From any
+       start state, with ``scan_en`` low and every other input free, 16
+       edges of ``rst_n`` hold each unit in reset for exactly 16 edges, and
+       leave the pointer at 0 and the read strobe low in the unit's first
+       cycle out of reset. It runs once in func and once with ``test_mode``
+       high. ``make proof-fetch-reset-weakened`` holds ``rst_n`` for 15
+       edges and must fail in both.
+     - The proof passes by bounded runs of 41 solver steps in func and 37
+       with ``test_mode`` high (two a clock cycle). The weakened run fails
+       at step 37 in func and at step 33 with ``test_mode`` high. Fault
        ``fetch_reset_one_edge_short``
 
 The read pointer's mutant stays a survivor of the draw, because the only port
@@ -691,9 +696,14 @@ that it changes is ``tbuf<n>_rd_addr`` while ``tbuf<n>_rd_valid`` is low,
 during the reset and in the first cycle after it. The interface gives the
 read address no meaning then, and the proof shows that nothing else differs
 once the reset of the specification's minimum length has ended
-(Specification, section Resets). The proof covers the fetch unit alone. That
-the unit sees 16 reset edges follows from the four registers between
-``rst_n`` and the unit, which the Specification lists, and not from a proof.
+(Specification, section Resets). The unit leaves reset four edges after
+``rst_n`` rises in func and two edges after it with ``test_mode`` high, where
+the synchronizer is bypassed, and 16 edges suffice in both. The path is the
+RTL of the synchronizer, the group reset registers and each tile's own reset
+register. The tile's other units are cut, so ``compare_advance`` is free in
+every cycle. The controller's shift-phase assertion is left out, because the
+formal front end can't read it and it concerns shift alone. Shift itself,
+where each group clock runs at every fourth edge, is not covered.
 
 The new free-slot run does not depend on the entry that the draw picked. The
 decode was stuck at 1 for each of the 81 entries on each read port in turn
