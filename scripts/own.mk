@@ -19,7 +19,7 @@ OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
 OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat own-gates
 
-.PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef gate-mutants
+.PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef gate-mutants decode-sweep decode-sweep-no-op
 
 # Run every step, print each result, and fail if any step failed
 own-checks:
@@ -62,6 +62,28 @@ gate-mutants:
 	mkdir -p $(OWN)
 	python3 scripts/gate_mutants.py --simulate '$(simulate_rtl)' --models $(KIT_CELL_MODELS) --bench $(GATE_MUTANT_BENCH) \
 	  --out build/gate_mutants --jobs $(GATE_MUTANT_JOBS) 2>&1 | tee $(OWN)/gate_mutants.log
+
+# The group table's read decode stuck at 1 for each entry on each read port,
+# one copy of the table at a time, each run through +test=reset_core, which
+# must fail on every copy. It is left out of ci for its 162 runs. A run on
+# one thread still keeps about two cores busy, so the jobs are half the threads.
+DECODE_SWEEP_JOBS ?= $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
+decode-sweep decode-sweep-no-op: OWN_THREADS = 1
+decode-sweep:
+	mkdir -p $(OWN)
+	python3 scripts/decode_sweep.py --simulate '$(simulate_rtl_jobs)' --models $(KIT_CELL_MODELS) \
+	  --out build/decode_sweep --jobs $(DECODE_SWEEP_JOBS) 2>&1 | tee $(OWN)/decode_sweep.log
+
+# The fault's copy and one whose edit names the entry past the table, which
+# no slot reaches, so the sweep must fail with that copy as its survivor
+decode-sweep-no-op:
+	mkdir -p $(OWN)
+	if python3 scripts/decode_sweep.py --simulate '$(simulate_rtl_jobs)' --models $(KIT_CELL_MODELS) \
+	  --out build/decode_sweep_no_op --jobs $(DECODE_SWEEP_JOBS) --only 70:1 --no-op-copy > $(OWN)/decode_sweep_no_op.log 2>&1; then \
+	  echo "Decode sweep no-op: the sweep passed a copy that changes nothing"; exit 1; fi
+	grep -v '^\[' $(OWN)/decode_sweep_no_op.log
+	grep -qx 'FAIL decode sweep: 1 of 2 caught (survivors: entry[0-9]*_port0)' $(OWN)/decode_sweep_no_op.log
+	echo "Decode sweep no-op: the sweep failed as it must"
 
 # Chain count, lengths, balance and coverage of both levels
 own-chains:
