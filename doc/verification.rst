@@ -658,7 +658,7 @@ clock gates were caught by no run. Each now has a check or a proof, on release
        second round first gives the free slot to a new request, so that
        every slot is held in one of the rounds. It runs on all eight tiles.
      - ``+test=reset_core``; fault ``table_read_decode_stuck`` (entry 70,
-       read port 1)
+       read port 1); ``make decode-sweep`` (every entry and port)
    * - Top draw: tile 1's write address gate on the inverted clock, which
        loads at the falling edge the value of the next rising one
      - Every output of the block must change only at a rising edge of
@@ -705,12 +705,27 @@ every cycle. The controller's shift-phase assertion is left out, because the
 formal front end can't read it and it concerns shift alone. Shift itself,
 where each group clock runs at every fourth edge, is not covered.
 
-The new free-slot run does not depend on the entry that the draw picked. The
-decode was stuck at 1 for each of the 81 entries on each read port in turn
-(162 copies of ``vrs_group_table``, each with the term ``(read_slot[k] ==
-7'(i))`` ORed with a match on one entry and port), and ``+test=reset_core``
-failed on every copy in the simulator. That sweep was run by hand and is not
-a make target.
+The new free-slot run does not depend on the entry that the draw picked.
+``make decode-sweep`` (``scripts/decode_sweep.py``) sticks the decode at 1 for
+each of the 81 entries on each read port in turn. It builds 162 copies of
+``vrs_group_table`` in ``build/decode_sweep/``, each with the term
+``(read_slot[k] == 7'(i))`` ORed with a match on one entry and port, as the
+fault ``table_read_decode_stuck`` does for entry 70 and port 1. Each copy must
+differ from the table in that one line, and the copy for entry 70 and port 1
+must equal the table with the fault's patch applied. The unmutated design runs
+``+test=reset_core`` first and must pass. Every copy then runs the same test
+on the top's RTL, and the sweep passes only when the bench reports a failure
+on every copy. A time-out, a crash or a run that ends without the bench's
+verdict fails the sweep. The target runs half as many copies at a time as
+``THREADS`` and is not part of ``make ci``.
+
+``make decode-sweep-no-op`` adds a copy whose edit matches entry 81, past the
+table, so that the line changes and the logic does not. It passes only when
+the sweep fails with that copy as its one survivor. At ``6481644`` with 6
+threads ``make decode-sweep`` gave ``PASS decode sweep: 162 of 162 caught`` in
+64 s, and the negative run gave ``FAIL decode sweep: 1 of 2 caught
+(survivors: entry81_port0)`` (run record Read-decode sweep of the group
+table).
 
 ``make gate-mutants`` (``scripts/gate_mutants.py``) makes the twenty hand
 mutants of release 3.0's gate enables repeatable. It forces each of the ten
