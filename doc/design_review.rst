@@ -13,7 +13,9 @@ changed specification by a reviewer who had only the requirements and that
 specification. R-32 comes from a mutant that survived the release 1.0 draw,
 R-33 to R-35 from the review of release 1.1, R-36 to R-38 from that of release
 2.0, R-39 to R-41 from that of release 2.1, R-42 to R-44 from the work on
-release 3.0's clock gates, and R-45 to R-47 from the review of release 3.0.
+release 3.0's clock gates, R-45 to R-47 from the review of release 3.0, and
+R-48 to R-58 from the review of the plan of release 4.0, the 1.1 GHz grade,
+before its first RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +480,94 @@ numbering continues from the table above.
      - None in this work, which changes no layout. The flat figures are met,
        and the shift-power figure is an upper bound, as the README says.
      - ``make own-flat``; the shift-power configuration of each level
+   * - R-48
+     - At 600 ps outside on the shader ports the tile keeps 279 ps, and
+       release 3.0's worst shader input used 307 ps, so the budget can't be
+       met with the layout as it stood.
+     - Medium
+     - The tile is rebuilt at the grade, and repair takes the shader paths
+       to the new budget. The crossing of tiles 1, 2, 5 and 6 is shortened
+       at the top (R-54), which the 600 ps pay for.
+     - The tile's sign-off timing at 600 ps (Release 4.0 record)
+   * - R-49
+     - The tag inputs fail at both levels and in flat timing: the top's
+       hold cell, the tile's hold cells and the tile-buffer budget share one
+       229 ps window, with OCV on both clock paths, and the plan had no fix
+       for them.
+     - High
+     - Hold on the tags is fixed once, inside the tile, against a minimum
+       of 0 ps outside. The top's registers are balanced with the tiles'
+       registers (no lag), so the top's mean arrival is the tiles' and the
+       top needs no hold cell on a tag. The tile's clock tree is balanced to
+       10 ps, which brings each pixel's two entry gates together, and the
+       tag capture flops are SLVT. The tile's budget is 690 ps, the top's
+       absolute 650 ps plus its port buffer and strip.
+     - Sign-off timing of both levels and ``make own-flat`` (Release 4.0
+       record)
+   * - R-50
+     - The entry flag's copies could give pixels different entries, and the
+       plan claimed that every register of release 3.0 was kept, while each
+       tile gains 15 flops.
+     - High
+     - All 16 copies reset to 0 and toggle together on a pop, and nothing
+       else reads the flag. The Specification now counts the new flops.
+     - ``make proof-entry-copies`` and ``make proof-credit-count``:
+       release 3.0's and release 4.0's units give equal outputs in every
+       cycle; the locked testbench
+   * - R-51
+     - The top's hold cells could pass 8% of its cell area, since the tag
+       inputs alone need 2,048 of them if the tiles are late at FF.
+     - High
+     - As R-49. The top's hold repair keeps 2 ps in hand, not 10, because
+       the tile now holds the margin for flat timing (R-52).
+     - The flow's hold-buffer share check at each stage; the floorplan and
+       cell-mix checks
+   * - R-52
+     - The budgets leave no reserve for the clock derate of flat timing,
+       which reads port paths up to 30 ps worse than either level.
+     - Medium
+     - The tile's hold repair keeps 10 ps in hand, and its setup repair
+       20 ps.
+     - ``make own-flat`` in every mode at SS and FF
+   * - R-53
+     - A tile's port registers could stand outside the window of the mean
+       clock arrival, 44 ps after it at release 3.0.
+     - Medium
+     - The tile's tree is balanced to 10 ps and the top's tiles to 10 ps.
+     - The sign-off's clock check at both levels; ``make own-flat`` arrivals
+   * - R-54
+     - The 150 ps share of the crossing shader nets was not derived from a
+       route, and the nets took 239 ps through six small repeaters.
+     - Medium
+     - The crossing nets of tiles 1, 2, 5 and 6 are kept to M6 and M7 and
+       their repeaters are placed by repair. A run measured the crossing.
+     - ``make own-flat`` on the shader ports (Release 4.0 record)
+   * - R-55
+     - The stages of the gap's worst paths did not add up to their slacks,
+       because each counted from another reference.
+     - Low
+     - The record gives each path with its launch and capture clock
+       arrivals from the same timing session.
+     - Release 4.0 record, section The gap before any change
+   * - R-56
+     - The SLVT share and the power goals of release 4.0 were not stated.
+     - Medium
+     - The goals are 7.23 mW a tile and 66.07 mW in all at the functional
+       peak workload, and shift power no higher than release 3.0's, counted
+       the same way for both releases. The SLVT share is checked at every
+       stage.
+     - The power goals of each level's sign-off; ``make own-cell-mix``
+   * - R-57
+     - The crossings between ``clk`` and ``axi_clk``, ``axi_clk_en`` and the
+       reset in capture mode had no stated budget.
+     - Low
+     - They are timed in one core period, as before, and the reset bound is
+       the core period.
+     - The sign-off's constrained and slack checks
+   * - R-58
+     - A credit return at X would leave the new credit count at X where the
+       old one held, and the Interface document still gave 1.0 ns and 2 ns.
+     - Low
+     - The Interface document requires a defined ``tbuf_wr_credit`` out of
+       reset, as before, and gives 0.909 ns and 1.818 ns.
+     - The four-state reset check; gatesim from random and all-ones starts

@@ -405,7 +405,7 @@ Clocks
 ------
 
 ``clk`` is the only clock input. Drive ``axi_clk_en`` high in every other
-core cycle, from the clock controller that defines the 500 MHz AXI4-Lite
+core cycle, from the clock controller that defines the AXI4-Lite
 clock. The AXI gate inside the block passes the core edges that end a cycle
 with ``axi_clk_en`` high. ``axi_clk_en`` is sampled like a data input, and may
 be held at either level only while the AXI4-Lite port is idle. In shift mode
@@ -489,6 +489,6 @@ To load or unload the chains:
 
 In capture (``test_mode`` high, ``scan_en`` low) every group is clocked on
 every core edge. Drive ``axi_clk_en`` as in normal use, high in every other
-core cycle, because the AXI4-Lite registers are timed at 2 ns in capture too.
+core cycle, because the AXI4-Lite registers are timed at 1.818 ns in capture too.
 The reset synchronizers are bypassed in ``test_mode``, so ``rst_n`` and
 ``axi_rst_n`` act at the next edge.

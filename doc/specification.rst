@@ -7,7 +7,7 @@ of a 32x32 screen tile it reads the 16 primitive tags, groups equal tags inside
 each coarse footprint, sends one shade request per group and writes each
 returned color to every pixel of its group. Eight identical resolver tiles do
 the work, and the top deals blocks to them. The block is built in ASAP7 for
-1.0 GHz at the SS corner (0.63 V, 100 C), with about 190,000 placed cells and
+1.1 GHz at the SS corner (0.63 V, 100 C), with about 190,000 placed cells and
 no macros.
 
 The ports, registers, layouts and collision rules are given in the Interface
@@ -220,7 +220,7 @@ gate, so there is no clock mux.
 Mode       ``test_mode``,        Clocks in the constraints
            ``scan_en``
 =========  ====================  =============================================
-func       0, 0                  ``clk`` 1.0 ns; ``axi_clk`` 2.0 ns, generated
+func       0, 0                  ``clk`` 0.909 ns; ``axi_clk`` 1.818 ns, generated
                                  on the AXI gate, edges 1 2 5
 capture    1, 0                  as func, every group clocked on every edge
 shift      1, 1                  ``clk`` 1.25 ns; ``shift_clk0`` to
@@ -243,11 +243,14 @@ Clock trees
 
 Each level builds its own tree from SLVT buffers, and the top's tree takes
 each tile's clock pin as a sink that carries the tile's latency of about
-150 ps at SS. The top's own registers are built a little later than that
-balance, so that the tiles' registers arrive before the top's at FF. The
-top's constraints count the tile-buffer inputs from the top's own mean
-arrival, and a tile that is clocked late there needs a hold cell on every one
-of its 256 tag inputs.
+150 ps at SS. Both trees are balanced to 10 ps. The top's own registers are
+built at that balance, with no lag, so that the top's mean arrival, from
+which its constraints count the tile-buffer ports, is the tiles' own. A tile
+clocked late against it would need a hold cell at the top on each of its 256
+tag inputs, and one clocked early would need them on its outputs. Inside the
+tile, each tag bit feeds two capture flops behind the gates of its pixel in
+the two entries, so the two gates must arrive together for one hold cell to
+serve both flops.
 
 Every tree net above the leaf level (a net that drives tree cells, clock
 gates or a tile's clock pin, and no register) is routed with twice each
@@ -281,30 +284,117 @@ which takes at most 16 edges from any state. The block fetch's reset proof
 starts at ``rst_n`` and checks both the count and the pointer through the
 RTL of these registers (Verification, section Survivors of release 3.0).
 
+Timing
+------
+
+Release 4.0 is the 1.1 GHz speed grade. ``clk`` runs at 0.909 ns in func and
+capture at SS, and ``axi_clk`` at 1.818 ns, still ``clk`` through the AXI
+gate. Shift keeps 1.25 ns and the four 5 ns group clocks. At every port the
+block behaves cycle for cycle as release 3.0, so the faster grade comes from
+logic moved within a cycle, cell choice, placement, clock arrival and
+routing, never from a cycle added between ports.
+
+Margins
+~~~~~~~
+
+Setup must keep at least +10 ps at SS at each level in the sign-off's report,
+because the flow's parasitics and the sign-off's extraction differ by about
+that much and an ECO round needs room. Flat timing of both levels, which
+applies the 5% derates to the clock paths as well, must be at or above 0 in
+every mode and corner. Hold must be met at SS and FF at each level, and the
+tile keeps 5 ps and the top 10 ps of hold in hand in the flow for flat
+timing.
+
 Port budgets
-------------
+~~~~~~~~~~~~
 
 The requirement gives each interface a delay outside the block. The remainder
-of the 1 ns cycle, less 30 ps of uncertainty, is what the block has inside.
+of the 0.909 ns cycle, less 30 ps of uncertainty, is what the block has
+inside. The budgets outside are absolute, so each port path lost 91 ps
+inside the block from release 3.0.
 
 ==============  ========  ========  =====================================
 Interface       Outside   Inside    Split inside the block
 ==============  ========  ========  =====================================
-Tile buffer     650 ps    320 ps    50 ps at the top (port buffer and a
-                                    strip of at most 12 um), 270 ps in
+Tile buffer     650 ps    229 ps    40 ps at the top (port buffer and a
+                                    strip of at most 12 um), 189 ps in
                                     the tile
-Shader          450 ps    520 ps    50 ps at the top, 470 ps in the tile
-Descriptor      500 ps    470 ps    top only
-AXI4-Lite       900 ps    1,070 ps  of the 2 ns ``axi_clk``
-Scan            2,000 ps  2,970 ps  40% of the 5 ns shift period
+Shader          450 ps    429 ps    150 ps at the top (the nets of tiles
+                                    1, 2, 5 and 6 cross a neighbouring
+                                    tile), 279 ps in the tile
+Descriptor      500 ps    379 ps    top only
+AXI4-Lite       900 ps    888 ps    of the 1.818 ns ``axi_clk``
+Scan            364 ps    515 ps    40% of the core period in func and
+                                    capture
+Scan, shift     2,000 ps  2,970 ps  40% of the 5 ns shift period
 ==============  ========  ========  =====================================
 
-The tile is therefore constrained with 700 ps outside on its tile-buffer ports
-and 500 ps on its shader ports. The ports between the top's logic and a tile
-are registered at both ends and get 500 ps on each side. Every tile port
-register stands within 30 ps of the mean clock arrival, because the tile's
-clock tree has a latency budget of about 150 ps at SS and the top's tree
-balances each tile's clock pin with that latency from the tile's timing view.
+The tile is therefore constrained with 690 ps outside on its tile-buffer
+ports and 600 ps on its shader ports, and with 0 ps as the least delay
+outside on every input. Hold on a tile's inputs is fixed inside the tile,
+once, so the top puts no hold cell on a tag. That holds only while the top's
+registers arrive with the tiles' registers at both corners, and the top's
+tree is built without a lag for its own registers. The ports between the
+top's logic and a tile are registered at both ends and get 500 ps on each
+side, which leaves a tile 379 ps for the wire from its pin to its register.
+Every port register stands within 30 ps of the mean clock arrival. The
+tile's tree has a latency of about 150 ps at SS and is balanced to 10 ps,
+and the top's tree balances each tile's clock pin with that latency from
+the tile's timing view, to 10 ps.
+
+Paths by class
+~~~~~~~~~~~~~~
+
+Release 3.0's layouts, timed at 0.909 ns, missed setup in the classes below
+(Release 4.0 record, section The gap before any change). Each class has the
+budget that the grade leaves it and the fix that answers it.
+
+====================  ==========  ===========================================
+Class                 Budget      Fix
+====================  ==========  ===========================================
+Tile internal         879 ps      Each pixel's tags are selected from the two
+                                  tag entries by a copy of the entry flag of
+                                  its own (16 flops toggled together), in
+                                  place of one flag that drove all 256
+                                  multiplexers through a buffer tree. Repair
+                                  at the grade does the rest.
+Tile tile-buffer      189 ps      The tags go straight into the capture
+inputs                            flops, as before, now SLVT. Each tag feeds
+                                  two flops behind two pixel gates, so the
+                                  tree is balanced to 10 ps to keep the two
+                                  gates together. The write-credit count
+                                  forms its next value with and without a
+                                  returned credit from the write alone, and
+                                  ``tbuf_wr_credit`` only picks one in front
+                                  of the register.
+Tile outputs          189 ps      Every output is driven from a flop through
+                                  an inverter and a port buffer. The output
+                                  registers, inverters and port buffers are
+                                  moved to SLVT on the routed tile, which
+                                  changes no wire.
+Tile shader ports     279 ps      As release 3.0.
+Top tile-buffer       40 ps       Port buffer alone. The top's registers
+ports                             are balanced with the tiles', and its hold
+                                  repair keeps 2 ps in hand.
+Top crossing shader   150 ps      The nets of tiles 1, 2, 5 and 6 are kept to
+nets                              M6 and M7, whose wider tracks have less
+                                  resistance than M4's, and repair places
+                                  their repeaters.
+Top internal,         879 ps,     Repair at the grade. The counters' carry
+descriptor and        379 ps,     and the read data select keep their form.
+AXI4-Lite             888 ps
+Flat timing           0 ps        The tile's hold repair keeps 10 ps and its
+                                  setup repair 20 ps in hand, for the clock
+                                  derate that flat timing applies across
+                                  both levels.
+====================  ==========  ===========================================
+
+The entry flag's copies and the credit count's two next values are the
+only RTL changes. Each tile gains 15 flops, the copies of the flag, which
+reset and toggle with it, so every output keeps its cycle. The locked
+testbench, equivalence to the RTL, coverage and the mutants judge them as
+before, and two proofs compare release 3.0's units with release 4.0's
+(Verification, section Release 4.0 RTL changes).
 
 Floorplan
 ---------
