@@ -193,7 +193,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check ci-function ci-early
-ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv ci-early huchen_vrs-check
+ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened proof-entry-copies proof-entry-copies-weakened proof-credit-count proof-credit-count-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv ci-early huchen_vrs-check
 	@echo "ci: all steps passed"
 
 # Rerun the model's self-test and see that the committed cases are its own
