@@ -774,3 +774,93 @@ faults) in the working checkout, on release 3.0's build:
        five new ones among them
    * - ``.ci/run`` on a clean clone of ``68bc3c6``, empty home
      - Passed in 781 s on 6 threads
+
+Release 4.0 RTL changes
+-----------------------
+
+Release 4.0 makes two changes to the RTL for the 1.1 GHz grade, and neither
+may move the function at a port by a single cycle. The block fetch drives 16
+copies of the tag entry flag (``tag_entry``), and the tag capture selects
+each pixel's 16 tag bits by its own copy, so that no single flop drives the
+select of all 256 bits. The writeback forms both next values of its write
+credit count from the write alone, and the late returned credit
+(``tbuf_wr_credit``) picks one of them in front of the register. Each change
+has a proof that release 4.0's units drive every output as release 3.0's do,
+in every cycle from reset and without a bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Units compared with release 3.0
+   * - ``make proof-entry-copies``
+     - ``vrs_block_fetch`` and ``vrs_tag_capture``, each capture driven by
+       its own fetch unit
+   * - ``make proof-credit-count``
+     - ``vrs_writeback``, the whole unit
+
+Each target takes release 3.0's units from commit ``26e38a3`` into
+``build/formal/release3/`` and renames their modules with the suffix
+``_release3``, so that they can be read beside the units in ``rtl/``, which
+must hold release 4.0's. The
+harness drives both versions from one clock and one ``rst_n``, and gives them
+the same inputs, each free in every cycle. ``scan_en`` is free as well, so the
+clock gates' test enable is covered. Both versions start from one arbitrary
+state, because a register without reset must hold the same value in both,
+as in one chip. ``rst_n`` is low at the first edge, and every output must be
+equal from that edge on. The entry flag and its 16 copies start free, so the
+reset itself must bring the copies together. Release 3.0's one-bit
+``tag_entry`` is compared with each of the 16 copies, which also holds the
+copies equal to each other.
+
+The induction needs the state that no output shows at once, so the harness
+also asserts the rest of the registers equal: the command register, queue,
+pointers, tag count and tag entries of the pair, and the lane registers,
+return queue and credit count of the writeback. These assertions are proved
+with the outputs. Both proofs close at a depth of two solver steps (one clock
+cycle) and run on smtbmc with z3.
+
+The weakened runs must fail on an output. ``make proof-entry-copies-weakened``
+holds pixel 15's copy when a tag lands in the cycle of a pop, and the
+``tags`` output differs at step 13. ``make proof-credit-count-weakened`` swaps
+the arms of the credit mux. The counts part at the first edge out of reset,
+but the outputs differ only once one count is at zero with a color waiting,
+at step 17. Both runs take ``--keep-going`` so that they get past the failed
+state assertions to an output, and you find the traces under
+``build/formal/entry_copies/weakened/run/engine_0/`` and
+``build/formal/credit_count/weakened/run/engine_0/``. A run that times out
+(120 s) or ends undecided fails. All four targets are part of ``make ci``.
+
+The proofs leave out these points:
+
+- The tile between the two units. Its ``tag_entry`` net must be 16 bits wide
+  for release 4.0. A one-bit net carries copy 0 alone and ties the other 15
+  select bits of the capture to 0, which neither proof would see.
+- Timing, which is the reason for both changes and is left to the
+  sign-off.
+- The kit's clock gate cell. Both versions read the same model of it, as
+  the return queue's proof does (Logic without function).
+- Any ``WRITE_CREDITS`` other than 8, the tile's value.
+- The netlists, which the equivalence check of the flow compares with the
+  RTL.
+
+These runs were made on release 4.0's RTL in a working checkout, two runs at
+a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make proof-entry-copies``
+     - ``PASS proof: k-induction holds, 4 s``
+   * - ``make proof-entry-copies-weakened``
+     - ``PASS negative run: entry_copies_top.u_miter.tags_equal fails at
+       step 13, 5 s``
+   * - ``make proof-credit-count``
+     - ``PASS proof: k-induction holds, 1 s``
+   * - ``make proof-credit-count-weakened``
+     - ``PASS negative run: credit_count_top.u_miter.outputs_equal fails at
+       step 17, 22 s``
