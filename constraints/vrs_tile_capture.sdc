@@ -7,8 +7,8 @@ source constraints/vrs_tile_clock.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-set budget(tbuf) 700
-set budget(shader) 550
+set budget(tbuf) 690
+set budget(shader) 600
 set budget(top) 500
 set budget(scan) [expr {0.4 * $clock_period}]
 source constraints/vrs_tile_ports.sdc

@@ -7,9 +7,10 @@ source constraints/vrs_tile_clock.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Budgets in ps: the top's share outside the tile, plus its port buffers and strip wiring
-set budget(tbuf) 700
-set budget(shader) 550
+# Budgets in ps: the top's budget outside the block, plus its port buffers
+# and wires to the die edge (Specification, section Timing)
+set budget(tbuf) 690
+set budget(shader) 600
 set budget(top) 500
 set budget(scan) [expr {0.4 * $clock_period}]
 source constraints/vrs_tile_ports.sdc

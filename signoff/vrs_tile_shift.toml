@@ -29,18 +29,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# Port budgets: the top's budget outside the block plus its port buffers and strips
+# Port budgets: the top's budget outside the block plus its port buffers
+# and wires to the die edge
 [[timing.port]]
 name = ["tbuf*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.69]
+output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["shd*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["blk_*", "evt_*", "rst_n"]
