@@ -10,3 +10,9 @@ proc tree_skew_options {skew} {
 proc tree_latency_options {} {
   return [list -latency_as_skew]
 }
+
+# Keep nets to a range of routing layers, which routing and repair keep to,
+# and which the nets behind new buffers take over
+proc route_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
