@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners with margin for flat timing at the top
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,15 @@ foreach corner $corners {
 puts [setup_summary "Routed"]
 puts [hold_summary "Routed"]
 
+# Move the output registers, their inverters and port buffers, and the tag
+# capture flops to SLVT, before the repair below sees the timing. The flavours
+# share one layout, so no wire moves, and repair on placed wires had taken
+# them back to slower flavours where the tile's own budget allowed it.
+puts "ECO: [use_slvt [output_stage_cells]] output stage cells moved to SLVT"
+puts "ECO: [use_slvt [get_cells u_tag_capture.entry_tags*]] tag capture flops moved to SLVT"
+puts [setup_summary "SLVT"]
+puts [hold_summary "SLVT"]
+
 # Note each cell's master, to find what the round adds or resizes
 set block [ord::get_db_block]
 set before [dict create]
@@ -24,7 +33,7 @@ foreach inst [$block getInsts] {
 
 # Open the routing only if the routed timing or a file of edits asks for it
 set edits [info exists ::env(ECO_EDITS)]
-set repair [expr {[sta::worst_slack -min] < $eco_hold_margin || [sta::worst_slack -max] < 0}]
+set repair [expr {[sta::worst_slack -min] < $eco_hold_margin || [sta::worst_slack -max] < $setup_margin}]
 if {$edits || $repair} {
   remove_fillers
   global_route -start_incremental
@@ -35,7 +44,7 @@ if {$edits || $repair} {
     source $::env(ECO_EDITS)
   }
   if {$repair} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 

@@ -24,7 +24,7 @@ insert_spares $spare_clusters $spare_reach
 
 # Repair setup on placed wires with ideal clocks
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

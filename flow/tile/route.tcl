@@ -20,7 +20,7 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # the congestion report before detailed routing counts the repairs too
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $build/route_congestion.rpt -verbose

@@ -28,12 +28,17 @@ set pin_layers(south) {M3 M5}
 set pin_layers(west) {M4 M6}
 set supply_pin_layer M6
 
-# Clock tree and repair: the skew fits the 30 ps window of the port
-# registers, and hold keeps 5 ps in hand for flat timing at the top, of
-# which the ECO round lets 1 ps go before it reroutes
-set clock_skew 30
-set hold_margin 5
-set eco_hold_margin 4
+# Clock tree and repair. The tree is balanced to 10 ps, because each tag bit
+# feeds a flop behind each of two pixel gates and one hold cell must serve
+# both: at 30 ps the tag inputs kept under 4 ps of setup. Hold keeps 10 ps in
+# hand for the clock derate of flat timing, of which the ECO round lets 1 ps
+# go before it reroutes. Setup repair keeps 20 ps, since the flow's
+# parasitics read about 10 ps better than the sign-off's extraction and the
+# margin rule asks 10 ps more.
+set clock_skew 10
+set setup_margin 20
+set hold_margin 10
+set eco_hold_margin 9
 set hold_buffer_limit 8
 set slvt_limit 35
 
