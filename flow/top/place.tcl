@@ -62,6 +62,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Route the shader nets that cross a neighbouring tile to the die's side on
+# M6 and M7, whose wider tracks have a third of M4's resistance
+set crossing_nets {}
+foreach tile $crossing_tiles {
+  foreach net [get_nets -of_objects [get_pins u_tile$tile/shd_*]] {
+    lappend crossing_nets $net
+  }
+}
+route_on_layers $crossing_nets $crossing_layers
+puts "Place: [llength $crossing_nets] shader nets of tiles [join $crossing_tiles {, }] on $crossing_layers"
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

@@ -101,6 +101,10 @@ for {set x 60} {$x <= 300} {incr x 40} {
 }
 set spare_reach 10
 
+# Shader nets of the tiles that lie between another tile and their die side
+set crossing_tiles {1 2 5 6}
+set crossing_layers M6-M7
+
 # Scan: the top's chains 32 to 35
 set scan_first_chain 32
 set scan_chains 4
@@ -114,31 +118,27 @@ set scan_skip {u_clock_ctrl.u_core_reset_sync.* u_clock_ctrl.u_axi_reset_sync.* 
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
-set clock_skew 30
+set clock_skew 10
 
-# The top's own registers are built later than the tree's balance at FF, so
-# that the tiles' registers arrive no later than the top's, and the
-# tile-buffer inputs, which the top's constraints count from the top's own
-# mean arrival, need no hold cells for a late tile. Balanced without it, the
-# tiles' registers came 6 to 15 ps late at FF and hold took 2,812 buffers,
-# 9.1% of the top's cell area. The builder adds a level of about 25 ps for any
-# lag: 5 ps gave the tiles 8 to 14 ps early at FF and 20 to 27 ps at SS, the
-# least of the values tried (5, 10, 15 and 20 ps).
-set top_register_lag 5
+# The top's own registers are built at the tree's balance, with no lag, so
+# that the top's mean arrival, from which its constraints count the
+# tile-buffer ports, is the tiles' own. The tiles then fix hold on their
+# inputs once, inside, and the top needs no hold cell on a tag. With the lag
+# of release 3.0 (5 ps, built as a 25 ps level), the top's registers came
+# 16 to 24 ps after the tiles' at SS, and the top took about 2,000 hold
+# cells on the tags and 2,000 more on the tile-buffer outputs at the grade.
+set top_register_lag 0
 
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
 # a share of the top's cells. The setup margin covers the spread between the
-# flow's parasitics and the sign-off's extraction (about 15 ps on the
-# counters' carry paths), and flat timing, whose mean clock arrival over the
-# tiles' registers too lies about 20 ps before the top's own, so the long
-# port nets from the tiles to the west and east edges lose that much there.
-# For the same reason the top's input ports lose about 10 ps of hold at FF
-# in flat timing, which the hold margins cover at every stage.
-set setup_margin 35
-set hold_margin 10
+# flow's parasitics and the sign-off's extraction and the margin rule's
+# 10 ps. A wider one took the top to 36% SLVT. Hold keeps 2 ps in hand,
+# because the tiles keep the margin for flat timing on their own inputs.
+set setup_margin 20
+set hold_margin 2
 set hold_buffer_percent 8
-set route_hold_margin 10
-set eco_hold_margin 10
+set route_hold_margin 2
+set eco_hold_margin 2
 
 # Free the delay cells for hold repair alone, since the top's rows are far
 # from full
