@@ -311,7 +311,13 @@ command = "make proof-fetch-reset"
 says = "FAIL proof"
 release = true
 
-# Release 3.0: 10% below release 2.1's 67.9 mW at the functional peak workload
+# Release 4.0: energy per cycle no higher than release 3.0's, 1.1 times its
+# 60.06 mW at the functional peak workload
 [[goal]]
 figure = "power_mw"
-max = 61.1
+max = 66.07
+
+# Margin rule: 10 ps of setup at SS in the sign-off's own report
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

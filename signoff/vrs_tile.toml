@@ -107,7 +107,13 @@ patch = "tests/cases/faults/write_address_ungated.patch"
 fails = "bench:run/test=pairs"
 release = true
 
-# Release 3.0: 10% below release 2.1's 7.48 mW at the functional peak workload
+# Release 4.0: energy per cycle no higher than release 3.0's, 1.1 times its
+# 6.573 mW at the functional peak workload
 [[goal]]
 figure = "power_mw"
-max = 6.73
+max = 7.23
+
+# Margin rule: 10 ps of setup at SS in the sign-off's own report
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

@@ -71,7 +71,7 @@ load_ff = 4.0
 mode = "shift"
 workload = "test=shift_power"
 
-# Release 3.0: shift power no higher than release 2.1's 5.22 mW
+# Release 4.0: shift power no higher than release 3.0's 5.206 mW
 [[goal]]
 figure = "power_mw"
-max = 5.22
+max = 5.206
