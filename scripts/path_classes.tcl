@@ -1,10 +1,11 @@
-# Setup paths by class
+# Setup or hold paths by class
 
 source flow/lib/kit.tcl
 
 set level $::env(PATHS_LEVEL)
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
+set check [expr {[info exists ::env(PATHS_CHECK)] ? $::env(PATHS_CHECK) : "max"}]
 set limit 100000
 
 # Check that every input exists
@@ -22,7 +23,7 @@ foreach path $inputs {
     exit 1
   }
 }
-puts "Path classes, $level $mode $corner: [join $inputs {, }]"
+puts "Path classes, $level $mode $corner, [expr {$check eq "max" ? "setup" : "hold"}]: [join $inputs {, }]"
 
 # Read the design at one corner: the tile alone, the top with the tiles'
 # timing view, or both netlists flat
@@ -75,7 +76,7 @@ switch $level {
 # Report one class: failing endpoints, the worst slack and its full path
 proc class {name args} {
   sta::with_output_to_variable text {
-    report_checks -path_delay max {*}$args -group_path_count $::limit -endpoint_path_count 1 \
+    report_checks -path_delay $::check {*}$args -group_path_count $::limit -endpoint_path_count 1 \
       -sort_by_slack -format end -digits 1
   }
   set failing 0
@@ -95,7 +96,7 @@ proc class {name args} {
     return
   }
   puts [format "CLASS %-28s failing %6d worst %7.1f ps" $name $failing $worst]
-  report_checks -path_delay max {*}$args -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -path_delay $::check {*}$args -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
 
 # Name the register pins of this netlist
