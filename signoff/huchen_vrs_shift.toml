@@ -97,14 +97,18 @@ modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronisers, so each reset acts at the next edge as a test input"
 
 # Shift with random scan data, at the limits of the functional workload
+# Each tile counts at its own shift power, the figure of the tile's shift
+# run, which make own-checks holds to that run within 1%
 [power]
 mode = "shift"
 workload = "test=shift_power"
+macro_mw.vrs_tile = 5.326
 
-# Release 3.0: shift power no higher than release 2.1's 61.2 mW
+# Release 4.0: shift power no higher than release 3.0's, counted the same
+# way: 43.105 mW with each tile at its 5.206 mW
 [[goal]]
 figure = "power_mw"
-max = 61.2
+max = 43.105
 
 # Feed points: every M9 strap of a rail under one of its 20 um bump pads,
 # VDD from 25 25 um and VSS 25 um off it, each on a 50 um grid
