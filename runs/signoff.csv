@@ -11,19 +11,19 @@ huchen_vrs,bench_requests_per_cycle_tile5,1
 huchen_vrs,bench_requests_per_cycle_tile6,1
 huchen_vrs,bench_requests_per_cycle_tile7,1
 huchen_vrs,bench_tag_to_request_cycles,4
-huchen_vrs,cell_area_um2,1753.62
+huchen_vrs,cell_area_um2,1729.61
 huchen_vrs,core_area_um2,56995.2
 huchen_vrs,die_area_um2,56995.2
 huchen_vrs,excepted_endpoints,1576
 huchen_vrs,exceptions,9
-huchen_vrs,hold_slack_ns,0.013717
-huchen_vrs,max_delays_ns,2.25
-huchen_vrs,period_ns,1
-huchen_vrs,power_mw,60.0624
-huchen_vrs,setup_slack_ns,0.046963
-huchen_vrs,synth_cells,3727
+huchen_vrs,hold_slack_ns,0.002305
+huchen_vrs,max_delays_ns,2.159
+huchen_vrs,period_ns,0.909
+huchen_vrs,power_mw,70.8202
+huchen_vrs,setup_slack_ns,0.005535
+huchen_vrs,synth_cells,3876
 huchen_vrs,timed_endpoints,29696
-huchen_vrs,wire_length_um,179215
+huchen_vrs,wire_length_um,176715
 huchen_vrs_eco,bench_color_to_write_cycles,3
 huchen_vrs_eco,bench_pixels_per_cycle,128
 huchen_vrs_eco,bench_requests_per_cycle,1
@@ -49,6 +49,22 @@ huchen_vrs_eco,setup_slack_ns,0.026181
 huchen_vrs_eco,synth_cells,4367
 huchen_vrs_eco,timed_endpoints,29657
 huchen_vrs_eco,wire_length_um,175938
+huchen_vrs_shift,bench_color_to_write_cycles,3
+huchen_vrs_shift,bench_pixels_per_cycle,128
+huchen_vrs_shift,bench_requests_per_cycle,1
+huchen_vrs_shift,bench_requests_per_cycle_tile0,1
+huchen_vrs_shift,bench_requests_per_cycle_tile1,1
+huchen_vrs_shift,bench_requests_per_cycle_tile2,1
+huchen_vrs_shift,bench_requests_per_cycle_tile3,1
+huchen_vrs_shift,bench_requests_per_cycle_tile4,1
+huchen_vrs_shift,bench_requests_per_cycle_tile5,1
+huchen_vrs_shift,bench_requests_per_cycle_tile6,1
+huchen_vrs_shift,bench_requests_per_cycle_tile7,1
+huchen_vrs_shift,bench_tag_to_request_cycles,4
+huchen_vrs_shift,cell_area_um2,1729.61
+huchen_vrs_shift,core_area_um2,56995.2
+huchen_vrs_shift,die_area_um2,56995.2
+huchen_vrs_shift,power_mw,44.0879
 vrs_tile,bench_color_to_write_cycles,3
 vrs_tile,bench_pixels_per_cycle,128
 vrs_tile,bench_requests_per_cycle,1
@@ -61,15 +77,19 @@ vrs_tile,bench_requests_per_cycle_tile5,1
 vrs_tile,bench_requests_per_cycle_tile6,1
 vrs_tile,bench_requests_per_cycle_tile7,1
 vrs_tile,bench_tag_to_request_cycles,4
-vrs_tile,cell_area_um2,3175.98
+vrs_tile,cell_area_um2,3175.68
 vrs_tile,core_area_um2,5275.12
 vrs_tile,die_area_um2,5593.54
 vrs_tile,excepted_endpoints,0
 vrs_tile,exceptions,6
-vrs_tile,hold_slack_ns,0.006075
-vrs_tile,period_ns,1
-vrs_tile,power_mw,6.5732
-vrs_tile,setup_slack_ns,0.057059
-vrs_tile,synth_cells,13783
-vrs_tile,timed_endpoints,30165
-vrs_tile,wire_length_um,140528
+vrs_tile,hold_slack_ns,0.008123
+vrs_tile,period_ns,0.909
+vrs_tile,power_mw,7.82872
+vrs_tile,setup_slack_ns,0.012788
+vrs_tile,synth_cells,13685
+vrs_tile,timed_endpoints,30255
+vrs_tile,wire_length_um,137620
+vrs_tile_shift,cell_area_um2,3175.68
+vrs_tile_shift,core_area_um2,5275.12
+vrs_tile_shift,die_area_um2,5593.54
+vrs_tile_shift,power_mw,5.32594

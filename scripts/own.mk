@@ -17,6 +17,7 @@ OWN_TILE_LEF ?= $(OWN_TILE)/vrs_tile.lef
 OWN_SIGNOFF ?= build/signoff
 OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
+OWN_CORNERS ?= SS FF
 OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat own-gates own-block-power
 
 .PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef gate-mutants decode-sweep decode-sweep-no-op
@@ -114,7 +115,7 @@ own-block-power:
 # Setup, hold and port register arrivals across both levels in every mode
 own-flat:
 	mkdir -p $(OWN)/flat; failed=0; \
-	for mode in $(OWN_MODES); do for corner in SS FF; do \
+	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 	  log=$(OWN)/flat/$${mode}_$$corner.log; \
 	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	    FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_TILE_SPEF=$(OWN_TILE_SPEF) \

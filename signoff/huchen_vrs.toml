@@ -227,10 +227,12 @@ command = "make own-cell-mix"
 says = "FAIL tile:slvt"
 needs = ["build/vrs_tile/final.def", "build/huchen_vrs/final.def"]
 
+# The flat faults run at SS alone, where flat timing passes without them;
+# flat hold at FF is open (signoff/pending)
 [[fault]]
 name = "slow_top_net"
 build = "python3 tests/cases/faults/slow_spef_net.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --net _00002_ --factor 1000"
-command = "make own-flat OWN_MODES=func"
+command = "make own-flat OWN_MODES=func OWN_CORNERS=SS"
 says = "FAIL flat:func:SS:setup"
 needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/final.spef", "build/vrs_tile/final.spef"]
 
@@ -244,7 +246,7 @@ needs = ["build/vrs_tile/final.def", "build/vrs_tile/final.v", "build/vrs_tile/f
 [[fault]]
 name = "top_spef_half_missing"
 build = "python3 tests/cases/faults/drop_spef_nets.py build/huchen_vrs/final.spef build/huchen_vrs/final.spef --every 2"
-command = "make own-flat OWN_MODES=func"
+command = "make own-flat OWN_MODES=func OWN_CORNERS=SS"
 says = "FAIL flat:func:parasitics"
 needs = ["build/huchen_vrs/final.v", "build/vrs_tile/final.v", "build/huchen_vrs/final.spef", "build/vrs_tile/final.spef"]
 
