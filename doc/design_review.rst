@@ -540,7 +540,10 @@ numbering continues from the table above.
        route, and the nets took 239 ps through six small repeaters.
      - Medium
      - The crossing nets of tiles 1, 2, 5 and 6 are kept to M6 and M7 and
-       their repeaters are placed by repair. A run measured the crossing.
+       their repeaters are placed by repair. The run measured 272 ps for tile
+       1's crossing, no shorter, and the shader outputs meet flat timing by
+       the tile's SLVT output stage instead. Stronger repeaters placed by
+       query are left open.
      - ``make own-flat`` on the shader ports (Release 4.0 record)
    * - R-55
      - The stages of the gap's worst paths did not add up to their slacks,

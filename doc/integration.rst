@@ -18,8 +18,8 @@ constraints against the project's own, as described under Model check and
 Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
-The views of release 2.0 keep release 1.1's pins, and those of release 3.0
-keep release 2.1's: the LEF pins of both levels (names, directions, uses,
+The views of release 2.0 keep release 1.1's pins, those of release 3.0
+keep release 2.1's, and those of release 4.0 keep release 3.0's: the LEF pins of both levels (names, directions, uses,
 layers and shapes) and both tile-buffer pin orders are equal to those of the
 earlier release's views, built once from its release
 commit (see Views of another release), so you can swap the releases' views
@@ -379,30 +379,36 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 1.8%, and the two add. Both limits hold for the functional peak workload and
 for shift with random scan data.
 
-Release 3.0 draws the power below at the signed-off period, at TT with the
-workload's own activity. Size the chip's grid and supply for 1.25 times the
-functional figure, the limit's own factor.
+Release 4.0 draws the power below at 0.909 ns, at TT with the workload's
+own activity (run record-4.0). Size the chip's grid and supply for 1.25 times
+the functional figure, the limit's own factor. At a slower clock the
+dynamic part scales with the clock's rate.
 
 ================================  ==========  ==========  ============
 Figure                            Tile        Top's own   Block
 ================================  ==========  ==========  ============
-Functional peak workload          6.57 mW     7.48 mW     60.1 mW
-Shift, random scan data           5.21 mW     1.46 mW     54.0 mW
-Current at 0.7 V, functional      9.4 mA      10.7 mA     85.8 mA
-Current at 0.7 V, 1.25 times      11.7 mA     13.4 mA     107.3 mA
-Static drop, functional           0.41%       0.84%       1.25% summed
-Static drop, shift                0.13%       0.62%       0.75% summed
+Functional peak workload          7.83 mW     8.19 mW     70.8 mW
+Shift, random scan data           5.33 mW     1.48 mW     44.1 mW
+Current at 0.7 V, functional      11.2 mA     11.7 mA     101.2 mA
+Current at 0.7 V, 1.25 times      14.0 mA     14.6 mA     126.5 mA
+Static drop, functional           0.49%       1.10%       1.59% summed
+Static drop, shift                0.14%       0.50%       0.65% summed
 ================================  ==========  ==========  ============
 
-Release 2.1 drew 67.9 mW in all at the functional peak workload, 7.48 mW a
-tile. Release 3.0 puts clock gates on every register that loads on an
-enable, which the power table of ``runs/release_3_0.rst`` details. The
-block's shift figure counts each tile at its functional power, as
-the sign-off command does for a hardened block, so it is an upper bound. Each
-tile draws 5.21 mW in shift.
+Release 3.0 drew 60.1 mW in all at 1 GHz, 6.57 mW a tile. The energy of a
+cycle is about 8% higher at the grade, which the Release 4.0 record details,
+and the power goals stand open. The block's shift figure counts each tile at
+its own shift power.
 
 Clocks
 ------
+
+Release 4.0 is the 1.1 GHz grade. You can run ``clk`` at any period from
+0.909 ns up, with the AXI4-Lite clock at half of it, and the block behaves
+cycle for cycle as release 3.0 at every port. The port budgets below are
+absolute, so they hold at any slower clock. The timing models of each mode
+(Views) are written from constraints at 0.909 ns in func and capture, and at
+1.25 ns and the four 5 ns group clocks in shift.
 
 ``clk`` is the only clock input. Drive ``axi_clk_en`` high in every other
 core cycle, from the clock controller that defines the AXI4-Lite

@@ -379,7 +379,10 @@ ports                             are balanced with the tiles', and its hold
 Top crossing shader   150 ps      The nets of tiles 1, 2, 5 and 6 are kept to
 nets                              M6 and M7, whose wider tracks have less
                                   resistance than M4's, and repair places
-                                  their repeaters.
+                                  their repeaters. Measured at 272 ps, over
+                                  the share, so the tile's SLVT output stage
+                                  (99 ps) carries the path, as flat timing
+                                  shows.
 Top internal,         879 ps,     Repair at the grade. The counters' carry
 descriptor and        379 ps,     and the read data select keep their form.
 AXI4-Lite             888 ps

@@ -834,9 +834,10 @@ state assertions to an output, and you find the traces under
 
 The proofs leave out these points:
 
-- The tile between the two units. Its ``tag_entry`` net must be 16 bits wide
-  for release 4.0. A one-bit net carries copy 0 alone and ties the other 15
-  select bits of the capture to 0, which neither proof would see.
+- The tile between the two units. Its ``tag_entry`` net must be 16 bits wide,
+  as it is in release 4.0's ``vrs_tile``. A one-bit net would carry copy 0
+  alone and tie the other 15 select bits of the capture to 0, which neither
+  proof would see, though the testbench would.
 - Timing, which is the reason for both changes and is left to the
   sign-off.
 - The kit's clock gate cell. Both versions read the same model of it, as
@@ -864,3 +865,11 @@ a time:
    * - ``make proof-credit-count-weakened``
      - ``PASS negative run: credit_count_top.u_miter.outputs_equal fails at
        step 17, 22 s``
+
+On release 4.0's RTL the sign-off's draw of record-4.0 caught 30 of 30 and
+20 of 20 mutants in the tile, and 30 of 30 and 19 of 20 at the top. The
+survivor is release 1.0's, tile 2's read pointer without its reset, which
+the reset proof answers (Survivors of release 3.0). The draw set aside one
+control mutant, ``!shift_mode`` stuck at 1 in ``vrs_clock_ctrl``'s group
+enables, which it did not run. Coverage stayed at 100% of lines and
+branches at both levels (tile 202 lines and 73 branches, top 400 and 150).

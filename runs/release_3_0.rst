@@ -334,3 +334,92 @@ Not run or left open
 - The per-pixel gates were sized up by the tree builder. Smaller gates would
   save about 0.2 mW a tile, but lengthen the gated branches, which the top's
   hold at the tag inputs can't take without a new balance.
+
+Results
+-------
+
+Every figure below comes from release run 3.0: ``make signoff`` on a clean
+checkout of ``26e38a3``, which built both levels from the RTL to GDS and the
+hand-off views, ran the sign-off command on each level and its shift-power
+configuration, then the own checks. Release 2.1's figure is given in
+brackets, its tile being release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Tile
+     - Top
+   * - Power, functional peak workload
+     - 6.73 mW a tile, 61.1 mW in all (goals, 10% below 2.1)
+     - 6.57 mW (7.48)
+     - 60.06 mW with the eight tiles (67.94)
+   * - Power, shift with random scan data
+     - 2.1's figure at most
+     - 5.21 mW (5.22)
+     - 54.04 mW (61.2), each tile counted at its functional power
+   * - Setup slack, SS, every mode
+     - 0 ps or more, 10 ps kept for recovery
+     - +57.1 ps (+29.4)
+     - +47.0 ps (+26.2)
+   * - Hold slack, SS and FF, every mode
+     - 0 ps or more
+     - +6.1 ps (+9.5)
+     - +13.7 ps (+15.0)
+   * - Flat timing across both levels (own check)
+     - 0 ps or more
+     - setup +3.4 ps at SS at ``shd1_req_data[2]`` (+6.9), hold +1.8 ps at
+       FF in shift (+5.5)
+     -
+   * - Throughput, latency, requests per cycle
+     - 128 pixels per cycle, 6 and 5 cycles, one per cycle
+     - 128, 4 and 3 cycles, 1.00 on every tile
+     -
+   * - Static IR drop, functional peak workload
+     - 0.6% tile, 1.8% top
+     - 0.41% (0.40%)
+     - 0.84% (0.92%), summed 1.26% of 2.4%
+   * - Static IR drop, shift with random scan data
+     - 0.6% tile, 1.8% top
+     - 0.13% (0.15%)
+     - 0.62% (0.70%), summed 0.75% of 2.4%
+   * - Die area
+     - 5,600 um2 tile, 57,300 um2 top
+     - 5,593.5 um2, unchanged
+     - 56,995 um2, unchanged
+   * - Placed cells with spares
+     - about 190,000 in all (estimate)
+     - 17,875 (18,935)
+     - 17,953 of its own (17,966); 160,953 with the tiles (169,446)
+   * - Clock gates; flops clocked in every cycle
+     - (figure)
+     - 174 (83); 352 of 4,636 (2,018)
+     - 18 (5); 454 of 1,095 (1,044)
+   * - SLVT share of cells
+     - 35% at most
+     - 2.0% (1.9%)
+     - 8.9% (7.6%)
+   * - Hold buffers, share of cell area
+     - under 8%
+     - 3.3% (2.9%)
+     - 2.3% (1.4%)
+   * - Scan chains, 36-chain shift simulation
+     - 4 per level, 1,200 flops at most
+     - 4 of 1,159
+     - 4 of 272 to 273; all 36 chains pass
+   * - Router violations, DRC, LVS
+     - none
+     - none
+     - none
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+
+The flat port budgets count from ``u_tile6/u_group_table.g_entry[70]
+.addr_stored[8]`` at SS and ``u_tile7/u_block_fetch.fifo_addr[42]`` at FF,
+the registers nearest the mean clock arrival, which the tiles' clock gates
+moved from 288 to 308 ps at SS. The worst flat setup path is tile 1's shader
+request output across tile 0's width (Release 3.0 record, section Release
+3.0 against release 2.1).
