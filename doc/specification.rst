@@ -19,18 +19,18 @@ Levels
 ------
 
 =========================  ==============  =====  ==================  ==========================
-Level                      Module          Count  First estimate      Placed at release 3.0
+Level                      Module          Count  First estimate      Placed at release 4.0
 =========================  ==============  =====  ==================  ==========================
-Top                        ``huchen_vrs``  1      13,000 of its own   17,953 of its own, with
+Top                        ``huchen_vrs``  1      13,000 of its own   17,208 of its own, with
                                                                       405 spares
-Resolver tile (hardened)   ``vrs_tile``    8      22,000 each         17,875 each, with 385
+Resolver tile (hardened)   ``vrs_tile``    8      22,000 each         18,167 each, with 385
                                                                       spares
 =========================  ==============  =====  ==================  ==========================
 
 The first estimate was made before any synthesis, and the first synthesis
 corrected it: the tile's flops and its wide, shallow compare and multiplexer
-logic map into few complex cells of the kit. The placed total of release 3.0
-is 160,953 cells with the spares (release 2.0: 169,446). The clock gates of
+logic map into few complex cells of the kit. The placed total of release 4.0
+is 162,544 cells with the spares (release 3.0: 160,953). The clock gates of
 release 3.0 took the hold multiplexers out of 1,144 of the tile's flops.
 
 The tile is hardened once and placed eight times. Its parameter
