@@ -301,7 +301,7 @@ release = true
 [[fault]]
 name = "write_address_clock_inverted"
 patch = "tests/cases/faults/write_address_clock_inverted.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,period_ns=0.909"
 release = true
 
 # The read pointer of release 1.0's survivor, proved clear after a minimum

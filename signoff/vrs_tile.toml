@@ -98,7 +98,7 @@ release = true
 [[fault]]
 name = "write_banks_ungated"
 patch = "tests/cases/faults/write_banks_ungated.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,period_ns=0.909"
 release = true
 
 [[fault]]
