@@ -332,6 +332,25 @@ against release 3.0's views, built from ``26e38a3`` outside this checkout,
 found the LEF pins of both levels (972 and 7,826) and both tile-buffer pin
 orders (808 and 6,457 lines) equal. No tile pin moved.
 
+Release run
+-----------
+
+Run release-4.0 was ``make signoff`` on a clean clone of ``9d3191e``, on
+eight threads, in 41 min 33 s. It built both levels from the RTL, and every
+figure of the tables above came out equal: the record check passed at both
+levels, and the final DEF and GDS of both levels have the same SHA-256 as
+record-4.0's, GDS included, since both streams now write zero time stamps.
+The tile ends in ``SIGNOFF OPEN`` on its power goal, the top on its power
+and margin goals and on ``levels``, the shift runs on their power goals,
+and the own checks pass but for flat timing, which is open. All 36 chains
+pass both unloads of the shift simulation, and the views pass ``make
+views-check``.
+
+The first try, release-4.0-1, stopped when the disk filled during the top's
+crossings check, with the scratch clones of the trials still on it. They
+were removed and the run made again from an empty clone. CI (ci-4.0) passed
+on a clean clone of ``9d3191e`` in 792 s on six threads.
+
 Not run or left open
 --------------------
 
@@ -342,6 +361,11 @@ Not run or left open
 - The crossing shader nets are kept to M6 and M7, but their repeaters were
   left to repair, which chose ``BUFx2`` cells as before. Fewer, stronger
   repeaters placed by query were not tried.
+- The block fetch reset proof's harness marks its clock with ``(* gclk *)``,
+  which the SystemVerilog reader ignores, so the solver chooses when
+  ``clk`` toggles. Its traces toggle it at every step and its results stand,
+  but nothing forces that; the two proofs of release 4.0's RTL drive their
+  clock from a small top of their own.
 - The 3.0 figures of the class table are the gap run's, on release 3.0's
   layouts at the new period. Release 3.0's own flat figures at 1.0 ns are in
   its record.
