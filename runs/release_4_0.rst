@@ -346,6 +346,11 @@ and the own checks pass but for flat timing, which is open. All 36 chains
 pass both unloads of the shift simulation, and the views pass ``make
 views-check``.
 
+``signoff run --release`` on the same layouts (release-check-4.0) caught
+every release fault, 6 in the tile and 14 at the top, after two of them were
+named by the workload run's new plusargs (commit ``65ad769``). It fails at
+both levels, on the open rows alone, because a release admits none.
+
 The first try, release-4.0-1, stopped when the disk filled during the top's
 crossings check, with the scratch clones of the trials still on it. They
 were removed and the run made again from an empty clone. CI (ci-4.0) passed
