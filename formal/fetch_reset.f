@@ -1,7 +1,7 @@
 // Block fetch reset proof sources
 
---top fetch_reset_top
-fetch_reset_top.sv
+--top fetch_reset_harness
+fetch_reset_harness.sv
 vrs_tile.sv
 vrs_block_fetch.sv
 vrs_clock_gate.sv
