@@ -158,3 +158,19 @@ own-paths:
 	    $(call timer,scripts/worst_paths.tcl) > $(OWN)/paths/huchen_vrs_$${mode}_$$corner.log 2>&1; \
 	done; done
 	python3 scripts/paths_table.py --logs $(OWN)/paths --commit "$$(git rev-parse --short HEAD)" -o $(OWN_PATHS_RECORD)
+
+# Tile-buffer input paths through the tile's timing view against flat timing,
+# on the sign-off's parasitics, at SS (setup) and FF (hold)
+.PHONY: view-against-flat
+view-against-flat:
+	mkdir -p $(OWN)/compare; failed=0; \
+	for level in view flat; do for corner in SS FF; do \
+	  log=$(OWN)/compare/$${level}_$$corner.log; \
+	  if [ $$level = view ]; then tile=$(OWN_TILE)/vrs_tile_$$corner.lib; else tile=$(OWN_TILE_NETLIST); fi; \
+	  env COMPARE_LEVEL=$$level COMPARE_CORNER=$$corner COMPARE_TILE=$$tile COMPARE_TOP_DB=$(OWN_TOP)/final.odb \
+	    COMPARE_TOP_NETLIST=$(OWN_TOP_NETLIST) COMPARE_TOP_SPEF=$(OWN_SIGNOFF)/huchen_vrs/parasitics/$$corner.spef \
+	    COMPARE_TILE_SPEF=$(OWN_SIGNOFF)/vrs_tile/parasitics/$$corner.spef COMPARE_PATHS="$(COMPARE_PATHS)" \
+	    $(call timer,scripts/view_against_flat.tcl) > $$log 2>&1 || failed=1; \
+	  grep -E '^(REFERENCE|CLASS|FAIL)' $$log || { echo "FAIL compare:$$level:$$corner: no result, see $$log"; failed=1; }; \
+	done; done; exit $$failed
+COMPARE_PATHS ?= 6 tbuf_rd_data* 7 tbuf_wr_credit
