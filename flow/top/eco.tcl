@@ -103,5 +103,5 @@ if {$edits || $repair} {
 
 puts [join [cell_mix] \n]
 puts [join [repair_shares] \n]
-save_stage final
+save_stage eco
 puts "ECO: [expr {[clock seconds] - $start}] s"

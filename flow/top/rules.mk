@@ -27,6 +27,9 @@ $(call stamp,$(TOP)/floorplan.inputs,$(TOP_SETUP) $(TOP_TILE_VIEWS) flow/top/flo
 $(call stamp,$(TOP)/place.inputs,$(TOP_SETUP) flow/top/place.tcl,$(layout_settings))
 $(call stamp,$(TOP)/cts.inputs,$(TOP_SETUP) $(TOP_CORNER_VIEWS) flow/top/clock.tcl,$(layout_settings))
 $(call stamp,$(TOP)/route.inputs,$(TOP_SETUP) $(TOP_CORNER_VIEWS) flow/top/route.tcl,$(layout_settings))
+$(call stamp,$(TOP)/flat_eco.inputs,$(TOP_SETUP) $(TOP_CORNER_VIEWS) flow/top/flat_eco.tcl,$(layout_settings))
+TOP_FLAT_HOLD_TARGET ?= 1.0
+$(call stamp,$(TOP)/flat.inputs,scripts/flat_hold_edits.tcl flow/lib/kit.tcl $(TOP_SDC),$(layout_settings) $(TOP_FLAT_HOLD_TARGET))
 $(call stamp,$(TOP)/eco.inputs,$(TOP_SETUP) $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/eco.tcl,$(layout_settings))
 $(call stamp,$(TOP)/stream.inputs,$(TOP_STREAM) $(TOP_TILE)/vrs_tile.lef $(TOP_TILE)/final.gds,)
 $(call stamp,$(TOP)/report.inputs,$(TOP_SETUP) $(TOP_SDC) flow/top/report.tcl,$(layout_settings))
@@ -47,10 +50,24 @@ $(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.inputs
 $(TOP)/route.odb: $(TOP)/cts.odb $(TOP)/route.inputs
 	$(call layout,flow/top/route.tcl) 2>&1 | tee $(TOP)/route.log
 
-# ECO round on the routed database, which saves the final stage; ECO_SPEF
-# and ECO_EDITS bring the sign-off's parasitics and edits of a round
-$(TOP)/final.odb: $(TOP)/route.odb $(TOP)/eco.inputs
+# ECO round on the routed database, which saves the ECO stage; ECO_SPEF and
+# ECO_EDITS bring the sign-off's parasitics and edits of a round
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/eco.inputs
 	$(call layout,flow/top/eco.tcl) 2>&1 | tee $(TOP)/eco.log
+
+$(TOP)/eco.spef: $(TOP)/eco.odb flow/views/extract.tcl
+	env FLOW=top CORNER=SS DATABASE=$(TOP)/eco.odb SPEF=$@ $(call layout,flow/views/extract.tcl) 2>&1 | tee $(TOP)/eco_extract.log
+
+# Flat timing of the ECO stage with the tiles, one mode a session, for the
+# tile input pins under the hold target at FF
+$(TOP)/flat_edits_%.tsv: $(TOP)/eco.spef $(TOP_TILE)/final.v $(TOP_TILE)/final.spef $(TOP)/flat.inputs
+	env FLAT_MODE=$* FLAT_HOLD_TARGET=$(TOP_FLAT_HOLD_TARGET) FLAT_EDITS=$@ FLAT_TOP_NETLIST=$(TOP)/eco.v \
+	  FLAT_TOP_SPEF=$(TOP)/eco.spef FLAT_TILE_NETLIST=$(TOP_TILE)/final.v FLAT_TILE_SPEF=$(TOP_TILE)/final.spef \
+	  $(call layout,scripts/flat_hold_edits.tcl) 2>&1 | tee $(TOP)/flat_edits_$*.log
+
+# Flat hold ECO, which slows those pins and saves the final stage
+$(TOP)/final.odb: $(TOP)/eco.odb $(TOP)/flat_eco.inputs $(foreach mode,func capture shift,$(TOP)/flat_edits_$(mode).tsv)
+	$(call layout,flow/top/flat_eco.tcl) 2>&1 | tee $(TOP)/flat_eco.log
 
 # GDS of the final DEF with the tile's and the kit's layouts as instances
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stream.inputs
