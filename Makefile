@@ -212,10 +212,19 @@ ci-early: vrs_tile-place vrs_tile-views huchen_vrs-synth
 	signoff run signoff/vrs_tile.toml --early $(TILE)/place.def -j $(THREADS) --out $(CI)/vrs_tile.early
 	signoff run signoff/huchen_vrs.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/huchen_vrs.early
 
-# Sign-off of every level, the tile first, then the views and the own checks
+# Sign-off of every level, the tile first, then the views and the own checks.
+# A whole run writes about 6 GB under build/, and the sign-off's tools need
+# several times that while they run, so it starts only with 30 GB free.
+SIGNOFF_FREE_GB ?= 30
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff disk-check
+disk-check:
+	@mkdir -p build; free=$$(df -P -BG build/ | awk 'NR == 2 { sub("G", "", $$4); print $$4 }'); \
+	if [ -z "$$free" ]; then echo "FAIL disk: no free space read for build/"; exit 1; fi; \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL disk: $$free GB free under build/, $(SIGNOFF_FREE_GB) GB needed"; exit 1; fi; \
+	echo "PASS disk: $$free GB free under build/, $(SIGNOFF_FREE_GB) GB needed"
+
+signoff: disk-check
 	$(MAKE) vrs_tile vrs_tile-route vrs_tile-eco vrs_tile-views vrs_tile-finish vrs_tile-signoff
 	$(MAKE) huchen_vrs huchen_vrs-route huchen_vrs-eco huchen_vrs-finish huchen_vrs-signoff
 	$(MAKE) views views-check
