@@ -120,25 +120,27 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_wire_layer M5
 set clock_skew 10
 
-# The top's own registers are built at the tree's balance, with no lag, so
-# that the top's mean arrival, from which its constraints count the
-# tile-buffer ports, is the tiles' own. The tiles then fix hold on their
-# inputs once, inside, and the top needs no hold cell on a tag. With the lag
-# of release 3.0 (5 ps, built as a 25 ps level), the top's registers came
-# 16 to 24 ps after the tiles' at SS, and the top took about 2,000 hold
-# cells on the tags and 2,000 more on the tile-buffer outputs at the grade.
-set top_register_lag 0
+# Build the top's own registers 6 ps ahead of the tree's balance at FF. The
+# top's sign-off counts the port budgets from the mean arrival of these
+# registers alone, and flat timing from all of them, the tiles' included. At
+# the balance (release 4.0) the top's registers came 3.4 ps after the tiles'
+# at FF and 12.1 ps after at SS, because the tiles' own trees scale by 1.53
+# from FF to SS and the top's by 1.60. A lag L at FF moves the SS offset by
+# about 1.55 L, and -6 ps splits the two offsets evenly (-2.6 and +2.8).
+set top_register_lag -6
 
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
 # a share of the top's cells. The setup margin covers the spread between the
 # flow's parasitics and the sign-off's extraction and the margin rule's
-# 10 ps. A wider one took the top to 36% SLVT. Hold keeps 2 ps in hand,
-# because the tiles keep the margin for flat timing on their own inputs.
+# 10 ps. A wider one took the top to 36% SLVT. Hold keeps 1 ps in hand: the
+# tiles keep the margin for flat timing on their own inputs, and the flat
+# ECO stage slows the few tile inputs that still miss. With 2 ps the top's
+# repair slowed the credit inputs by a further 5 ps at SS.
 set setup_margin 20
-set hold_margin 2
+set hold_margin 1
 set hold_buffer_percent 8
-set route_hold_margin 2
-set eco_hold_margin 2
+set route_hold_margin 1
+set eco_hold_margin 1
 
 # Free the delay cells for hold repair alone, since the top's rows are far
 # from full
