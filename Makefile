@@ -164,10 +164,12 @@ vrs_tile-report: $(TILE)/place_func.rpt $(foreach mode,func capture shift,$(TILE
 vrs_tile-check: $(TILE)/place.checked
 vrs_tile-equiv: $(TILE)/equiv/passed
 
-# Sign-off of the final layout; it judges and builds nothing, so it runs on every call
+# Sign-off of the final layout; it judges and builds nothing, so it runs on
+# every call. SIGNOFF_ARGS = --record writes the run's figures to
+# runs/signoff.csv at both levels.
 vrs_tile-signoff: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
-	signoff run signoff/vrs_tile.toml -j $(THREADS) --out build/signoff/vrs_tile
-	signoff run signoff/vrs_tile_shift.toml --only power,ir,placement,goals -j $(THREADS) --out build/signoff/vrs_tile_shift
+	signoff run signoff/vrs_tile.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/vrs_tile
+	signoff run signoff/vrs_tile_shift.toml $(SIGNOFF_ARGS) --only power,ir,placement,goals -j $(THREADS) --out build/signoff/vrs_tile_shift
 
 # Power estimate of the clock-tree stage, before routing, with the ports'
 # activity from the peak workload on the RTL. The clock gate's cell model is

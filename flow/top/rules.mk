@@ -103,8 +103,8 @@ $(TOP)/final.png: $(TOP)/final.odb flow/top/image.tcl
 # Sign-off of the final layout, and of its power in shift mode; it judges and
 # builds nothing, so it runs on every call
 huchen_vrs-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/huchen_vrs.toml -j $(THREADS) --out build/signoff/huchen_vrs
-	signoff run signoff/huchen_vrs_shift.toml --only power,ir,placement,bench,goals,faults -j $(THREADS) --out build/signoff/huchen_vrs_shift
+	signoff run signoff/huchen_vrs.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/huchen_vrs
+	signoff run signoff/huchen_vrs_shift.toml $(SIGNOFF_ARGS) --only power,ir,placement,bench,goals,faults -j $(THREADS) --out build/signoff/huchen_vrs_shift
 
 # Power estimate of the clock-tree stage, as for the tile
 huchen_vrs-estimate: $(TOP)/cts.odb $(WORKLOAD_VCD)
