@@ -31,10 +31,10 @@ set supply_pin_layer M6
 # Clock tree and repair. The tree is balanced to 10 ps, because each tag bit
 # feeds a flop behind each of two pixel gates and one hold cell must serve
 # both: at 30 ps the tag inputs kept under 4 ps of setup. Hold keeps 10 ps in
-# hand, which flat timing takes at the tile-buffer inputs: the top's clock
-# widens the early-to-late window by 16.0 ps at FF, the top's shortest input
-# path adds 11.0 ps and the tile's own input driver model 4.1 ps less, so
-# 9.1 ps (Specification, section Timing). The ECO round lets 1 ps of it go
+# hand for flat timing, which takes 9.1 ps of it at the tile-buffer inputs
+# (Specification, section Timing). The sign-off's extraction takes about
+# 3 ps more, and the top's flat ECO stage covers that on the credit inputs,
+# since a 13 ps target would slow all 256 tags. The ECO round lets 1 ps go
 # before it reroutes. Setup repair keeps 20 ps, since the flow's
 # parasitics read about 10 ps better than the sign-off's extraction and the
 # margin rule asks 10 ps more.
