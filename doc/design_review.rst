@@ -15,7 +15,9 @@ R-33 to R-35 from the review of release 1.1, R-36 to R-38 from that of release
 2.0, R-39 to R-41 from that of release 2.1, R-42 to R-44 from the work on
 release 3.0's clock gates, R-45 to R-47 from the review of release 3.0, and
 R-48 to R-58 from the review of the plan of release 4.0, the 1.1 GHz grade,
-before its first RTL change.
+before its first RTL change, and R-59 to R-65 from the review of release
+4.1's change to the top's clock tree and flow, before its release run. The
+last item of that review's report was cut off and is not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +576,68 @@ numbering continues from the table above.
      - The Interface document requires a defined ``tbuf_wr_credit`` out of
        reset, as before, and gives 0.909 ns and 1.818 ns.
      - The four-state reset check; gatesim from random and all-ones starts
+   * - R-59
+     - The top's registers 6 ps ahead of the balance at FF could leave the
+       top's view reading the hold of a tile-buffer output 2.6 ps better
+       than flat timing, and the flat ECO stage mends only paths that enter
+       a tile input.
+     - High
+     - Flat timing judges every output in every mode and corner, and the
+       stage's log lists every endpoint under its target that enters no
+       tile input. The measured offset at FF leaves the top's registers
+       after the tiles' (the view reads inputs 2.4 ps better than flat),
+       not before them.
+     - ``make own-flat``; ``make view-against-flat``; the flat ECO stage's
+       log (Release 4.1 record)
+   * - R-60
+     - A 1 ps hold margin at the top is under the loss between the flow's
+       parasitics and the sign-off's extraction (about 1 ps at the top,
+       3 ps at the tile), so a path repaired to 1 ps can fail the top's
+       own sign-off at FF.
+     - High
+     - Kept at 1 ps, because 2 ps slowed the credit inputs by 5 ps more at
+       SS. The top's sign-off reads the result.
+     - The top's sign-off hold at FF (Release 4.1 record)
+   * - R-61
+     - With the top's registers ahead of the tiles' at FF, the top's hold
+       repair would put a hold cell on about every one of the 2,048 tags.
+     - Medium
+     - None needed as built: the lag leaves the top's registers 2.4 ps
+       after the tiles' at FF. The Specification gives the measured offsets
+       beside the derivation.
+     - The top's hold-cell share (``make own-cell-mix``)
+   * - R-62
+     - The tile's 10 ps hold margin does not follow from its derivation:
+       flat timing takes 9.1 ps, and the tile's sign-off keeps 6.9 ps of
+       the 10 ps, so the credit inputs stay about 2.2 ps short flat.
+     - Medium
+     - The Specification states the shortfall. A 13 ps target would slow
+       all 256 tags of every tile by about 7 ps at SS, so the tile keeps
+       10 ps and the flat ECO stage covers the credit inputs.
+     - ``make own-flat``; the flat ECO stage's log
+   * - R-63
+     - The flat ECO stage times nothing again after its edits, so a
+       resized port buffer could leave a pin under the margin rule at SS.
+     - Medium
+     - The stage keeps the cell with the least delay at SS that covers the
+       need at FF. The top's sign-off and flat timing judge the result in
+       every mode and corner. The stage itself does not reject a cell that
+       would break the margin rule, which is listed as a weakness.
+     - The top's sign-off slack; ``make own-flat``
+   * - R-64
+     - The lag's derivation scales the top's registers by 1.55 where the
+       top's tree scales by 1.60, and a lag of -3.4 ps would zero the FF
+       offset.
+     - Low
+     - The tree builder does not build the lag exactly. Lags of -4, -6 and
+       -7 ps were built, and -6 ps gave the smallest offsets at both
+       corners.
+     - Runs grade-4.1-lag4, grade-4.1-lag6m1 and grade-4.1-lag7
+   * - R-65
+     - In shift mode the top's mean arrival has no register on
+       ``shift_clk1`` to ``shift_clk3`` for the scan ports of tiles 2 to 7.
+     - Low
+     - Not a fault: each tile's ports and chains are counted from its own
+       group's clock (constraints of shift mode), whose mean includes the
+       top's group reset registers.
+     - The top's sign-off in shift mode; ``make own-flat`` in shift mode

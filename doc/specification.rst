@@ -301,9 +301,9 @@ Setup must keep at least +10 ps at SS at each level in the sign-off's report,
 because the flow's parasitics and the sign-off's extraction differ by about
 that much and an ECO round needs room. Flat timing of both levels, which
 applies the 5% derates to the clock paths as well, must be at or above 0 in
-every mode and corner. Hold must be met at SS and FF at each level, and the
-tile keeps 5 ps and the top 10 ps of hold in hand in the flow for flat
-timing.
+every mode and corner. Hold must be met at SS and FF at each level. The
+tile keeps 10 ps of hold in hand in the flow for flat timing (derived in
+section Release 4.1 below) and the top 1 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -332,9 +332,9 @@ Scan, shift     2,000 ps  2,970 ps  40% of the 5 ns shift period
 The tile is therefore constrained with 690 ps outside on its tile-buffer
 ports and 600 ps on its shader ports, and with 0 ps as the least delay
 outside on every input. Hold on a tile's inputs is fixed inside the tile,
-once, so the top puts no hold cell on a tag. That holds only while the top's
-registers arrive with the tiles' registers at both corners, and the top's
-tree is built without a lag for its own registers. The ports between the
+once, so the top puts almost no hold cell on a tag. That holds only while
+the top's registers arrive close to the tiles' registers at both corners
+(section Release 4.1 below). The ports between the
 top's logic and a tile are registered at both ends and get 500 ps on each
 side, which leaves a tile 379 ps for the wire from its pin to its register.
 Every port register stands within 30 ps of the mean clock arrival. The
@@ -374,8 +374,9 @@ Tile outputs          189 ps      Every output is driven from a flop through
                                   changes no wire.
 Tile shader ports     279 ps      As release 3.0.
 Top tile-buffer       40 ps       Port buffer alone. The top's registers
-ports                             are balanced with the tiles', and its hold
-                                  repair keeps 2 ps in hand.
+ports                             stand 6 ps ahead of the tree's balance at
+                                  FF, and its hold repair keeps 1 ps in
+                                  hand.
 Top crossing shader   150 ps      The nets of tiles 1, 2, 5 and 6 are kept to
 nets                              M6 and M7, whose wider tracks have less
                                   resistance than M4's, and repair places
@@ -391,6 +392,82 @@ Flat timing           0 ps        The tile's hold repair keeps 10 ps and its
                                   derate that flat timing applies across
                                   both levels.
 ====================  ==========  ===========================================
+
+Release 4.1
+~~~~~~~~~~~
+
+Release 4.1 keeps release 4.0's RTL, tile and top floorplan, and changes
+only the top's clock tree and the end of its flow. Release 4.0 missed flat
+hold at the tiles' credit inputs and the margin rule at the top. Both came
+from the port budgets across the levels.
+
+The top's sign-off times each tile through its timing view, so it counts
+the port budgets from the mean clock arrival of the top's own registers
+(1,044 clock pins). Flat timing counts them from the mean of every
+register, which the tiles' registers dominate (8 times 4,651). The two
+reference registers differ by the offset between the top's registers and
+the tiles', and the view and flat timing differ by that offset on every
+port path and by under 0.5 ps otherwise (Release 4.1 record, section Model
+against flat). Release 4.0's tree was balanced at FF against the tile's
+``max_clock_tree_path``, and the tiles' own trees scale by 1.53 from FF to
+SS against 1.60 for the top's. The top's registers therefore came 3.4 ps
+after the tiles' at FF and 12.1 ps after at SS, and the top's sign-off read
+every tile-buffer input 11.8 ps worse at SS than flat timing did.
+
+=====================  ===================================  ===========================
+Open row of 4.0        Cause                                Fix in 4.1
+=====================  ===================================  ===========================
+Flat hold,             The credit input reaches its         Flat ECO stage: each tile
+-2.3 ps at FF          register through two buffers and     input under 1 ps of flat
+                       two gates, 47.7 ps at FF, and the    hold gets its port buffer
+                       top's clock widens the hold window   resized, or a hold cell,
+                       by 16.0 ps over the tile's own.      at the least setup cost at
+                       The tile's repair left 6.9 ps of     SS.
+                       its 10 ps margin at sign-off.
+Margin rule, +5.5 ps   The top's registers 12.1 ps after    Top's registers built 6 ps
+at the top             the tiles' at SS, which the top's    ahead of the tree's
+                       sign-off counts from.                balance at FF.
+Power                  Energy per cycle of the tile         Unchanged tile. Shorter
+                       (SLVT port registers, hold cells,    top tree and fewer top
+                       repair at the grade).                hold cells.
+=====================  ===================================  ===========================
+
+The lag is derived from the two offsets. A lag of L at FF moves the top's
+registers by about 1.55 L at SS, so the offsets become 3.4 + L at FF and
+12.1 + 1.55 L at SS, and L = -6 ps splits them evenly. The tree builder
+does not build the lag exactly. Measured on the routed top (Release 4.1
+record), the view reads 3.0 ps worse than flat timing at SS and 2.4 ps
+better at FF, against 11.8 and 4.5 ps at release 4.0. A lag of -4 ps left
+nine credit and tag inputs short of flat hold by up to 5.3 ps, and -7 ps
+built a tree 30 ps longer that took 2,791 hold cells.
+
+The tile's hold margin is set against what flat timing takes at a
+tile-buffer input. At FF, against the reference register, the
+early-to-late window of tile 7's credit register is 34.6 ps flat and
+18.6 ps in the tile alone, 16.0 ps more. The top's shortest path from the
+port to the tile's pin adds 11.0 ps, and the tile's own input driver model
+adds 4.1 ps that flat timing does not have, so flat timing reads 9.1 ps
+less hold than the tile's sign-off. The tile's repair keeps 10 ps in the
+flow, which its sign-off reads as 6.9 ps on the credit input, because the
+flow's parasitics and the sign-off's extraction differ by about 3 ps. A
+flow target that covered the 9.1 ps at sign-off would be 13 ps, and it
+would add about 3 ps at FF (7 ps at SS) to all 256 tags of every tile.
+The tile keeps 10 ps, and the flat ECO stage covers the shortfall on the
+few inputs where it appears, which are the credit inputs.
+
+The flat ECO stage runs on the top's routed database after its own ECO
+round. Flat timing of both levels at FF, on the flow's extraction of that stage
+and one mode a session, lists every endpoint under 1 ps of hold and the
+tile input pin that its path enters. A pin's need is its largest over its
+endpoints and the three modes. Each pin's lone port buffer is tried at
+every size and threshold, or a hold cell is put in front of it, and the
+cell with the least delay added at SS that covers the need at FF is kept.
+Only the nets of the changed cells are routed again. With no pin listed,
+the stage saves the routed database unchanged. The stage does not time
+setup again. The sign-off of the top and flat timing judge the result, in
+every mode and corner, and an endpoint that enters no tile input (a
+tile-buffer output, for example) is listed in the stage's log but not
+mended.
 
 The entry flag's copies and the credit count's two next values are the
 only RTL changes. Each tile gains 15 flops, the copies of the flag, which
