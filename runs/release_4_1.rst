@@ -1,0 +1,150 @@
+Release 4.1
+===========
+
+Release 4.1 closes the flat hold miss of release 4.0 at the tiles' credit
+inputs and narrows the top's margin at the tile-buffer inputs. The RTL, the
+tile, the floorplans, the block pins and both tile-buffer pin orders are
+release 4.0's. The top's clock tree puts its own registers 6 ps ahead of the
+tree's balance, its hold repair keeps 1 ps, and a flat ECO stage at the end
+of its flow slows the few tile inputs that flat timing still finds short of
+hold. Every figure names its run, and the runs are listed in the run table.
+
+The gap before any change
+-------------------------
+
+Release 4.0's record layouts were timed through the tile's timing view (the
+top's sign-off) and flat (both netlists) on the sign-off's parasitics, with
+``make view-against-flat`` (run ``gap-4.1``). The table gives the worst
+tile-buffer input path of each tile, setup at SS and hold at FF, in ps.
+
+====  ======  ==============================  ==============================
+Tile  Input   Setup at SS: view, flat, diff   Hold at FF: view, flat, diff
+====  ======  ==============================  ==============================
+0     tags    +14.25, +25.99, -11.74          +8.24, +3.25, +4.99
+0     credit  +9.69, +20.53, -10.84           +2.96, -1.53, +4.49
+1     tags    +15.17, +26.89, -11.72          +7.47, +2.44, +5.03
+1     credit  +9.72, +20.55, -10.83           +2.62, -1.78, +4.40
+2     tags    +6.75, +18.41, -11.66           +10.34, +5.83, +4.51
+2     credit  +9.32, +20.02, -10.70           +5.48, +1.37, +4.11
+3     tags    +6.50, +17.75, -11.25           +10.32, +5.13, +5.19
+3     credit  +6.00, +17.02, -11.02           +6.05, +1.35, +4.70
+4     tags    +12.65, +23.91, -11.26          +9.31, +4.13, +5.18
+4     credit  +12.41, +23.43, -11.02          +2.33, -2.31, +4.64
+5     tags    +14.12, +26.20, -12.08          +8.71, +4.30, +4.41
+5     credit  +9.32, +20.51, -11.19           +5.04, +0.55, +4.49
+6     tags    +5.49, +17.27, -11.78           +8.82, +3.65, +5.17
+6     credit  +8.74, +19.91, -11.17           +3.14, -1.35, +4.49
+7     tags    +5.82, +17.76, -11.94           +7.83, +2.91, +4.92
+7     credit  +9.72, +20.90, -11.18           +2.26, -2.25, +4.51
+====  ======  ==============================  ==============================
+
+The two open timing rows of release 4.0 are tile 6's tags at SS through the
+view (+5.49 ps against the margin rule's +10) and tile 7's credit input at
+FF flat (-2.25 ps). Stage by stage, at FF, the credit path reads as follows.
+
+=====================================  ===========  ===========
+Stage (tile 7's credit, hold at FF)    Flat         View
+=====================================  ===========  ===========
+Reference register, early arrival      185.25 ps    190.24 ps
+Port, port buffer and wire to the pin  11.09 ps     11.71 ps
+Input buffer and two gates in the      36.61 ps     in the arc
+tile
+Clock from the tile's pin to the       90.58 ps     in the arc
+credit register, late
+Uncertainty and the flop's hold time   15.31 ps     10.00 ps
+Hold arc of the view at the pin        none         59.54 ps
+Slack                                  -2.25 ps     +2.26 ps
+=====================================  ===========  ===========
+
+The reference of the flat path is a tile register (``block_tags[9]`` of
+tile 7) and that of the view a top counter register. The capture clock
+reaches the tile's pin at 129.3 ps flat and 130.15 ps through the view.
+
+Model against flat
+------------------
+
+Both sessions read the same netlists, parasitics and constraints, and the
+view's arcs agree with the flat paths within 0.5 ps (59.8 ps flat against
+59.54 ps for the credit arc above). The whole difference is the reference
+register of the port budget. The constraints count every budget from the
+register nearest the mean clock arrival. Through the view, the tiles'
+registers are inside the timing model, so the mean is that of the top's
+1,044 register clock pins, and the reference is a counter register. Flat,
+the tiles' 37,208 register clock pins dominate the mean, and the reference
+is a tile register.
+
+=======  =============================  =============================
+Corner   Reference, view (mid)          Reference, flat (mid)
+=======  =============================  =============================
+SS       326.6 ps                       314.8 ps
+FF       204.0 ps                       200.8 ps
+=======  =============================  =============================
+
+The top's own registers stood 12.1 ps after the tiles' registers at SS and
+3.4 ps after at FF (mean arrivals by flat timing, tiles 311.4 to 317.4 ps
+and top 326.6 ps at SS). The top's tree is balanced at FF against each
+tile's ``max_clock_tree_path``, and from FF to SS the tiles' own trees grow
+by a factor of 1.53 while the top's grows by 1.60, so an offset that is small
+at FF is large at SS. A later reference delays every input, which costs
+setup at SS and hides hold at FF. The view's remaining candidates (the
+clock insertion and its derates, one arc for flops on different clocks,
+input slew and ideal drivers, the corner's parasitics, common path
+pessimism) account for under 0.5 ps.
+
+The same offsets set the tile's hold budget. At FF the early-to-late window
+of tile 7's credit register against its reference is 34.6 ps flat and
+18.6 ps in the tile alone. The top's path from the port to the tile's pin
+adds 11.0 ps, and the tile's own input driver model adds 4.1 ps in the tile
+alone, so flat timing reads 16.0 - 11.0 + 4.1 = 9.1 ps less hold than the
+tile's own sign-off. The tile's repair keeps 10 ps, and its sign-off read
+6.9 ps on that path, since its extraction differs from the flow's.
+
+Attempts
+--------
+
+Every top run below starts from release 4.0's tile and the top's
+floorplan and placement, and runs the top's clock tree, routing and ECO
+round again (runs named in the run table). Each was judged first at the
+clock tree by the flow's arrival report, then by the top's sign-off slack
+and by flat timing at SS and FF in func and shift. The tile runs were
+judged by the tile's sign-off slack and power.
+
+===================  ===========================  ==========================  ============================
+Run                  Change and expected gain     Measured                    Outcome
+===================  ===========================  ==========================  ============================
+grade-4.1-eco        Flat ECO stage on 4.0's      Flat hold -2.3 to +1.8 ps   Flat hold clean, but the
+                     top: flat hold to +1 ps at   (func), +2.5 ps (shift);    top's margin at tile 3's
+                     a few ps of setup at SS      top setup +5.5 to +0.1 ps   credit input fell to 0.1 ps
+grade-4.1-tree-mean  The tree builder sees the    Tree 40 ps shorter at SS;   Stopped at global route:
+                     tiles' mean arrival (0.917   tiles 5.8 ps late at FF     1,867 hold buffers, hold
+                     of max_clock_tree_path):                                 -22.9 ps at FF
+                     offsets near 0
+grade-4.1-ss,        Tree balanced at SS: SS      SS offset -6 ps, FF +0.7    963 top hold cells, flat
+grade-4.1-ss-mean    offset near 0                ps (flow estimate); with    setup +0.3 ps at the
+                                                  the mean view tiles 7 to    outputs; the mean-view run
+                                                  14 ps late                  stopped at the tree
+grade-4.1-lag4,      Top registers ahead of the   -6 ps: view against flat    -6 ps kept; -4 ps left nine
+-lag6, -lag7         balance at FF: offsets       -3.0 ps at SS, +2.4 ps at   inputs short by up to
+                     split, 3 to 4 ps each        FF; tree 35 ps shorter      5.3 ps; -7 ps built a tree
+                                                                              30 ps longer
+grade-4.1-lag6m1     As -lag6, top hold margin    Top setup +8.4 ps, hold     Kept (release 4.1)
+                     1 ps: no extra delay on the  +2.0 ps; flat setup +9.1,
+                     credit inputs                hold +1.0 and +1.4 ps; 87
+                                                  hold cells
+tile-4.1-hb          Tile hold repair with the    7.637 mW (-0.19); tile      Rejected: under the margin
+                     HB delay cells: fewer,       setup +2.4 ps               rule
+                     lighter hold cells
+tile-4.1-hb-margin   As tile-4.1-hb, hold repair  7.520 mW (-0.31); setup     Rejected: the tags' hold
+                     keeps 20 ps of setup         +15.9 ps, hold +1.0 ps at   would move to the top
+                                                  the tags                    (about 8 ps flat)
+===================  ===========================  ==========================  ============================
+
+The flat ECO stage took three forms. Queried on the routed stage and
+applied inside the ECO round (grade-4.1-eco-route), its edits were followed
+by the round's own repair, which moved other paths, and the query's
+parasitics missed one pin: setup -1.3 ps at the top and flat hold -0.6 ps.
+As a stage of its own after the round, on the round's own extraction, it
+changes only the pins it lists. Its first cell choice took the least delay
+at FF that covered the need, which cost up to 2.3 times as much at SS. The
+kept choice takes the least delay at SS that covers the need at FF, about
+twice the FF delay.
