@@ -11,19 +11,19 @@ huchen_vrs,bench_requests_per_cycle_tile5,1
 huchen_vrs,bench_requests_per_cycle_tile6,1
 huchen_vrs,bench_requests_per_cycle_tile7,1
 huchen_vrs,bench_tag_to_request_cycles,4
-huchen_vrs,cell_area_um2,1729.61
+huchen_vrs,cell_area_um2,1705.85
 huchen_vrs,core_area_um2,56995.2
 huchen_vrs,die_area_um2,56995.2
 huchen_vrs,excepted_endpoints,1576
 huchen_vrs,exceptions,9
-huchen_vrs,hold_slack_ns,0.002305
+huchen_vrs,hold_slack_ns,0.001957
 huchen_vrs,max_delays_ns,2.159
 huchen_vrs,period_ns,0.909
-huchen_vrs,power_mw,70.8202
-huchen_vrs,setup_slack_ns,0.005535
+huchen_vrs,power_mw,70.6469
+huchen_vrs,setup_slack_ns,0.008368
 huchen_vrs,synth_cells,3876
 huchen_vrs,timed_endpoints,29696
-huchen_vrs,wire_length_um,176715
+huchen_vrs,wire_length_um,177040
 huchen_vrs_eco,bench_color_to_write_cycles,3
 huchen_vrs_eco,bench_pixels_per_cycle,128
 huchen_vrs_eco,bench_requests_per_cycle,1
@@ -61,10 +61,10 @@ huchen_vrs_shift,bench_requests_per_cycle_tile5,1
 huchen_vrs_shift,bench_requests_per_cycle_tile6,1
 huchen_vrs_shift,bench_requests_per_cycle_tile7,1
 huchen_vrs_shift,bench_tag_to_request_cycles,4
-huchen_vrs_shift,cell_area_um2,1729.61
+huchen_vrs_shift,cell_area_um2,1705.85
 huchen_vrs_shift,core_area_um2,56995.2
 huchen_vrs_shift,die_area_um2,56995.2
-huchen_vrs_shift,power_mw,44.0879
+huchen_vrs_shift,power_mw,44.1519
 vrs_tile,bench_color_to_write_cycles,3
 vrs_tile,bench_pixels_per_cycle,128
 vrs_tile,bench_requests_per_cycle,1
