@@ -19,14 +19,15 @@ Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
 The views of release 2.0 keep release 1.1's pins, those of release 3.0
-keep release 2.1's, and those of release 4.0 keep release 3.0's: the LEF pins of both levels (names, directions, uses,
+keep release 2.1's, those of release 4.0 keep release 3.0's, and those of
+release 4.1 keep release 4.0's: the LEF pins of both levels (names, directions, uses,
 layers and shapes) and both tile-buffer pin orders are equal to those of the
 earlier release's views, built once from its release
 commit (see Views of another release), so you can swap the releases' views
-without touching the floorplan that holds the block. The figures in the
-tables below are release 1.0's. Those of later releases are in
-``build/views/model_check.txt`` and ``sdc_check.txt``, and each release's
-record gives their worst cases.
+without touching the floorplan that holds the block. Release 4.1's tile
+views are release 4.0's, file for file. The figures in the tables below are
+release 4.1's (run release-4.1), and ``build/views/model_check.txt`` and
+``sdc_check.txt`` hold them in full.
 
 =========================  =======================================================  ==========================
 View                       File under ``build/views/``                              One for each
@@ -82,25 +83,25 @@ through their gates, so their port delays carry ``-source_latency_included``.
 The arrivals were measured in a layout-tool session of the final database with
 that corner's parasitics, one corner a session, because with several corners
 loaded the timer mixes their arrivals. The table gives them in ps, as mean
-(early to late), from ``make views`` on the release 1.0 layouts
-(``build/views_work/*_arrivals.log``).
+(early to late), from ``make views`` on the release 4.1 layouts (run
+release-4.1, ``build/views_work/*_arrivals.log``).
 
 ==============  ==============================================  ===================  ===================  ===================
 Level           Clock                                           SS                   TT                   FF
 ==============  ==============================================  ===================  ===================  ===================
-``vrs_tile``    ``clk``, every mode                             148.6 (135.0-162.2)  110.1 (100.7-119.5)  89.5 (81.7-97.4)
-``huchen_vrs``  ``clk``, func and capture                       296.7 (275.0-318.4)  228.1 (211.5-244.7)  190.5 (177.0-203.9)
-``huchen_vrs``  ``axi_clk`` (func, capture), ``shift_clk_axi``  298.5 (275.6-321.2)  230.9 (213.7-248.0)  194.0 (179.7-208.2)
-``huchen_vrs``  ``shift_clk0``                                  296.7 (274.6-318.8)  228.1 (211.7-244.4)  190.4 (177.0-203.9)
-``huchen_vrs``  ``shift_clk1``                                  294.5 (273.8-315.2)  227.6 (212.0-243.1)  190.8 (178.1-203.5)
-``huchen_vrs``  ``shift_clk2``                                  304.2 (283.9-324.4)  235.5 (220.2-250.9)  197.6 (184.9-210.3)
-``huchen_vrs``  ``shift_clk3``                                  297.4 (276.6-318.3)  230.1 (214.4-245.9)  193.1 (180.1-206.1)
+``vrs_tile``    ``clk``, every mode                             155.5 (141.5-169.5)  115.0 (105.7-124.2)  93.2 (84.9-101.5)
+``huchen_vrs``  ``clk``, func and capture                       295.7 (274.4-317.1)  229.8 (213.6-246.0)  194.1 (180.8-207.5)
+``huchen_vrs``  ``axi_clk`` (func, capture), ``shift_clk_axi``  296.9 (276.2-317.6)  232.1 (216.3-248.0)  197.1 (184.0-210.1)
+``huchen_vrs``  ``shift_clk0``                                  295.7 (274.0-317.4)  229.8 (213.6-246.0)  194.1 (180.6-207.6)
+``huchen_vrs``  ``shift_clk1``                                  295.6 (275.9-315.3)  230.4 (215.5-245.4)  194.4 (182.0-206.8)
+``huchen_vrs``  ``shift_clk2``                                  302.0 (282.4-321.7)  234.3 (219.4-249.2)  197.0 (184.7-209.3)
+``huchen_vrs``  ``shift_clk3``                                  299.4 (279.7-319.3)  234.6 (219.5-249.8)  199.0 (186.4-211.6)
 ==============  ==============================================  ===================  ===================  ===================
 
-For example, the tile's shader inputs have a 550 ps budget, so
-``vrs_tile_func_SS.sdc`` sets ``set_input_delay -clock clk -max 712.2`` and
-``-min 135.0`` on them, and ``-max 415.0`` and ``-min -162.2`` on the shader
-outputs.
+For example, the tile's shader inputs have a 600 ps budget, so
+``vrs_tile_func_SS.sdc`` of release 4.1 sets ``set_input_delay -clock clk
+-max 769.5`` and ``-min 141.5`` on them, and ``-max 458.5`` and ``-min
+-169.5`` on the shader outputs.
 
 Loading a model
 ~~~~~~~~~~~~~~~
@@ -164,36 +165,36 @@ is more optimistic than its netlist's by more than 10 ps, or where a figure is
 missing. It writes ``build/views/model_check.txt``.
 
 The table gives the worst slack in ps of the model and of the netlist, from
-``make views-check`` on the release 1.0 layouts. No model is more optimistic
-than its netlist by more than 5.6 ps.
+``make views-check`` on the release 4.1 layouts (run release-4.1). No model is
+more optimistic than its netlist by more than 4.5 ps.
 
 ==============  =======  ======  ===============  ===============  ===============  ===============
 Level           Mode     Corner  Input setup      Input hold       Output setup     Output hold
 ==============  =======  ======  ===============  ===============  ===============  ===============
-``vrs_tile``    func     SS      51.5 / 51.4      23.0 / 23.5      40.4 / 41.3      91.3 / 91.0
-``vrs_tile``    func     TT      118.8 / 118.7    12.7 / 13.2      115.7 / 116.6    55.3 / 54.9
-``vrs_tile``    func     FF      152.3 / 152.3    4.5 / 5.2        158.4 / 159.3    33.6 / 33.1
-``vrs_tile``    capture  SS      51.5 / 51.4      23.0 / 23.5      40.4 / 41.3      91.3 / 91.0
-``vrs_tile``    capture  TT      118.8 / 118.7    12.7 / 13.2      115.7 / 116.6    55.3 / 54.9
-``vrs_tile``    capture  FF      152.3 / 152.3    4.5 / 5.2        158.4 / 159.3    33.6 / 33.1
-``vrs_tile``    shift    SS      2663.0 / 2662.8  23.0 / 23.5      2674.7 / 2675.5  91.3 / 91.0
-``vrs_tile``    shift    TT      2764.3 / 2763.9  12.7 / 13.2      2776.8 / 2777.7  55.3 / 54.9
-``vrs_tile``    shift    FF      2816.8 / 2816.4  4.5 / 5.2        2832.9 / 2833.7  33.6 / 33.1
-``huchen_vrs``  func     SS      38.0 / 38.1      46.0 / 51.1      21.1 / 21.5      59.2 / 73.6
-``huchen_vrs``  func     TT      122.3 / 122.3    21.0 / 29.7      119.7 / 120.2    29.5 / 42.1
-``huchen_vrs``  func     FF      166.6 / 166.6    7.1 / 15.5       174.6 / 175.0    11.9 / 23.3
-``huchen_vrs``  capture  SS      38.0 / 38.1      46.0 / 51.1      21.1 / 21.5      59.2 / 73.6
-``huchen_vrs``  capture  TT      122.3 / 122.3    21.0 / 29.7      119.7 / 120.2    29.5 / 42.1
-``huchen_vrs``  capture  FF      166.6 / 166.6    7.1 / 15.5       174.6 / 175.0    11.9 / 23.3
-``huchen_vrs``  shift    SS      790.2 / 784.6    44.6 / 50.7      2459.3 / 2460.0  59.2 / 73.6
-``huchen_vrs``  shift    TT      934.8 / 931.5    21.0 / 29.9      2609.7 / 2610.0  29.5 / 42.1
-``huchen_vrs``  shift    FF      1012.3 / 1010.1  7.1 / 15.5       2687.4 / 2687.8  11.9 / 23.3
+``vrs_tile``    func     SS      11.2 / 10.8      31.4 / 32.0      18.6 / 19.8      42.2 / 41.6
+``vrs_tile``    func     TT      63.4 / 63.0      16.8 / 17.5      66.5 / 67.6      28.4 / 27.8
+``vrs_tile``    func     FF      91.6 / 91.0      6.5 / 7.5        92.4 / 93.6      18.7 / 17.8
+``vrs_tile``    capture  SS      11.2 / 10.8      31.4 / 32.0      18.6 / 19.8      42.2 / 41.6
+``vrs_tile``    capture  TT      63.4 / 63.0      16.8 / 17.5      66.5 / 67.6      28.4 / 27.8
+``vrs_tile``    capture  FF      91.6 / 91.0      6.5 / 7.5        92.4 / 93.6      18.7 / 17.8
+``vrs_tile``    shift    SS      2773.0 / 2772.5  31.4 / 32.0      2775.6 / 2776.8  42.2 / 41.6
+``vrs_tile``    shift    TT      2829.1 / 2828.5  16.8 / 17.5      2832.7 / 2834.0  28.4 / 27.8
+``vrs_tile``    shift    FF      2859.4 / 2858.5  6.5 / 7.5        2863.7 / 2865.0  18.7 / 17.8
+``huchen_vrs``  func     SS      10.8 / 10.9      23.5 / 24.8      3.5 / 3.8        46.8 / 46.9
+``huchen_vrs``  func     TT      73.4 / 73.4      5.8 / 10.8       70.7 / 71.0      27.1 / 27.3
+``huchen_vrs``  func     FF      106.3 / 106.3    -1.7 / 1.8       104.1 / 104.3    15.3 / 16.4
+``huchen_vrs``  capture  SS      10.8 / 10.9      23.5 / 24.8      3.5 / 3.8        46.8 / 46.9
+``huchen_vrs``  capture  TT      73.4 / 73.4      5.8 / 10.8       70.7 / 71.0      27.1 / 27.3
+``huchen_vrs``  capture  FF      106.3 / 106.3    -1.7 / 1.8       104.1 / 104.3    15.3 / 16.4
+``huchen_vrs``  shift    SS      837.8 / 833.3    18.2 / 24.4      2476.9 / 2478.0  42.2 / 42.3
+``huchen_vrs``  shift    TT      962.5 / 959.8    5.8 / 10.8       2609.6 / 2610.2  24.0 / 24.1
+``huchen_vrs``  shift    FF      1025.0 / 1023.2  -2.7 / 1.6       2684.8 / 2685.4  14.5 / 14.6
 ==============  =======  ======  ===============  ===============  ===============  ===============
 
 The top's worst input setup in shift is the bound on ``rst_n``, where the model
-reads up to 5.6 ps high. Ports timed on a clock generated inside the top read
-low in the model, which sets the top's worst hold figures, by up to 14.4 ps at
-the outputs (an AXI4-Lite output at SS) and 8.7 ps at the inputs. The model's
+reads up to 4.5 ps high. Ports timed on a clock generated inside the top read
+low in the model, which sets the top's worst hold figures, by up to 6.2 ps at
+the inputs and 1.1 ps at the outputs. The model's
 arc from ``clk`` to a generated clock's pin holds the insertion up to the gate
 with the derate of its session already in it, and a session with the mode's
 derates derates it once more. No clock path outside the port cancels that,
@@ -220,17 +221,17 @@ The project's session gives no reconvergence credit. With a reference
 register, the timer would credit the clock path that it shares with a port
 register, which a number cannot carry, so the view's constraints are
 pessimistic by that credit and never optimistic. The table gives the largest
-difference of any port, from ``make views-check`` on the release 1.0 layouts.
+difference of any port, from ``make views-check`` on the release 4.1 layouts.
 
 ==============  =======  ======  ==========
 Level           Modes    Corner  Difference
 ==============  =======  ======  ==========
-``vrs_tile``    all      SS      0.01 ps
-``vrs_tile``    all      TT      0.04 ps
+``vrs_tile``    all      SS      0.03 ps
+``vrs_tile``    all      TT      0.03 ps
 ``vrs_tile``    all      FF      0.04 ps
 ``huchen_vrs``  all      SS      0.05 ps
 ``huchen_vrs``  all      TT      0.05 ps
-``huchen_vrs``  all      FF      0.05 ps
+``huchen_vrs``  all      FF      0.04 ps
 ==============  =======  ======  ==========
 
 To try the check on other view constraints, point ``VIEWS_CHECK_SDCS`` at a
@@ -379,25 +380,26 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 1.8%, and the two add. Both limits hold for the functional peak workload and
 for shift with random scan data.
 
-Release 4.0 draws the power below at 0.909 ns, at TT with the workload's
-own activity (run record-4.0). Size the chip's grid and supply for 1.25 times
+Release 4.1 draws the power below at 0.909 ns, at TT with the workload's
+own activity (run release-4.1). Size the chip's grid and supply for 1.25 times
 the functional figure, the limit's own factor. At a slower clock the
 dynamic part scales with the clock's rate.
 
 ================================  ==========  ==========  ============
 Figure                            Tile        Top's own   Block
 ================================  ==========  ==========  ============
-Functional peak workload          7.83 mW     8.19 mW     70.8 mW
-Shift, random scan data           5.33 mW     1.48 mW     44.1 mW
-Current at 0.7 V, functional      11.2 mA     11.7 mA     101.2 mA
-Current at 0.7 V, 1.25 times      14.0 mA     14.6 mA     126.5 mA
-Static drop, functional           0.49%       1.10%       1.59% summed
-Static drop, shift                0.14%       0.50%       0.65% summed
+Functional peak workload          7.83 mW     8.02 mW     70.6 mW
+Shift, random scan data           5.33 mW     1.54 mW     44.2 mW
+Current at 0.7 V, functional      11.2 mA     11.5 mA     100.9 mA
+Current at 0.7 V, 1.25 times      14.0 mA     14.3 mA     126.2 mA
+Static drop, functional           0.49%       0.94%       1.43% summed
+Static drop, shift                0.14%       0.56%       0.71% summed
 ================================  ==========  ==========  ============
 
 Release 3.0 drew 60.1 mW in all at 1 GHz, 6.57 mW a tile. The energy of a
 cycle is about 8% higher at the grade, which the Release 4.0 record details,
-and the power goals stand open. The block's shift figure counts each tile at
+and the power goals stand open. Release 4.0 drew 70.8 mW in all, its top
+8.19 mW. The block's shift figure counts each tile at
 its own shift power.
 
 Clocks

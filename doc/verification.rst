@@ -684,8 +684,12 @@ clock gates were caught by no run. Each now has a check or a proof, on release
        edges of ``rst_n`` hold each unit in reset for exactly 16 edges, and
        leave the pointer at 0 and the read strobe low in the unit's first
        cycle out of reset. It runs once in func and once with ``test_mode``
-       high. ``make proof-fetch-reset-weakened`` holds ``rst_n`` for 15
-       edges and must fail in both.
+       high. ``clk`` toggles at every solver step in a small top read by
+       ``read_verilog``, because the SystemVerilog reader ignores a global
+       clock (from release 4.1; before, the solver chose when ``clk``
+       toggled). ``make proof-fetch-reset-weakened`` holds ``rst_n`` for 15
+       edges and must fail in both, and its traces show ``clk``
+       alternating at every step.
      - The proof passes by bounded runs of 41 solver steps in func and 37
        with ``test_mode`` high (two a clock cycle). The weakened run fails
        at step 37 in func and at step 33 with ``test_mode`` high. Fault

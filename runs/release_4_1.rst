@@ -103,8 +103,8 @@ Attempts
 --------
 
 Every top run below starts from release 4.0's tile and the top's
-floorplan and placement, and runs the top's clock tree, routing and ECO
-round again (runs named in the run table). Each was judged first at the
+floorplan, and runs the top's placement, clock tree, routing and ECO round
+again (runs named in the run table). Each was judged first at the
 clock tree by the flow's arrival report, then by the top's sign-off slack
 and by flat timing at SS and FF in func and shift. The tile runs were
 judged by the tile's sign-off slack and power.
@@ -148,3 +148,161 @@ changes only the pins it lists. Its first cell choice took the least delay
 at FF that covered the need, which cost up to 2.3 times as much at SS. The
 kept choice takes the least delay at SS that covers the need at FF, about
 twice the FF delay.
+
+Model against flat after the change
+-----------------------------------
+
+On the layouts of record-4.1, ``make view-against-flat`` reads each
+tile-buffer input as below, in ps. The reference registers are a top
+counter (``u_counters.gen_counter[4].low[2]``) through the view and a tile
+register (``u_tile7/u_group_table.g_entry[56].addr_stored[7]``) flat at SS,
+whose arrivals differ by 1.8 ps late and 6.9 ps early, against 11.4 and
+12.2 ps at release 4.0.
+
+====  ======  ==============================  ==============================
+Tile  Input   Setup at SS: view, flat, diff   Hold at FF: view, flat, diff
+====  ======  ==============================  ==============================
+0     tags    +21.72, +23.84, -2.12           +5.99, +4.23, +1.76
+0     credit  +17.43, +18.54, -1.11           +2.00, +0.82, +1.18
+1     tags    +21.23, +23.68, -2.45           +6.45, +4.55, +1.90
+1     credit  +16.73, +18.23, -1.50           +2.58, +1.13, +1.45
+2     tags    +19.14, +21.58, -2.44           +9.05, +6.57, +2.48
+2     credit  +12.76, +14.65, -1.89           +4.89, +2.94, +1.95
+3     tags    +9.73, +11.51, -1.78            +8.46, +5.83, +2.63
+3     credit  +13.12, +14.44, -1.32           +4.10, +2.28, +1.82
+4     tags    +19.20, +20.86, -1.66           +11.65, +9.26, +2.39
+4     credit  +13.24, +14.99, -1.75           +7.77, +5.64, +2.13
+5     tags    +20.70, +22.76, -2.06           +12.41, +9.98, +2.43
+5     credit  +18.76, +20.31, -1.55           +5.61, +3.88, +1.73
+6     tags    +18.80, +21.25, -2.45           +9.36, +6.71, +2.65
+6     credit  +13.57, +15.15, -1.58           +4.68, +2.96, +1.72
+7     tags    +8.26, +9.99, -1.73             +9.29, +7.03, +2.26
+7     credit  +12.39, +13.67, -1.28           +4.68, +2.91, +1.77
+====  ======  ==============================  ==============================
+
+The view now reads 1.1 to 2.5 ps worse than flat timing at SS and 1.2 to
+2.7 ps better at FF. Tile 7's tags set the top's margin, +8.3 ps through the
+view and +10.0 ps flat. The credit inputs of tiles 0, 1 and 3 to 7 carry the
+flat ECO stage's resized port buffers (1.2 to 3.2 ps at FF, 2.2 to 5.8 ps at
+SS). A further 1.7 ps at tile 7's tags would need the top's registers about
+1.7 ps earlier at SS without moving them at FF, which the tree builder,
+balancing at FF, does not give.
+
+Release 4.1 against release 4.0
+-------------------------------
+
+Figures of the sign-off (record-4.1 and record-4.0, equal to their release
+runs) and of the own checks. The tile is the same in both releases, so its
+figures are given once.
+
+=================================  ===================  ===================
+Figure                             Release 4.0          Release 4.1
+=================================  ===================  ===================
+Tile setup / hold, every mode      +12.8 / +8.1 ps      same
+Top setup at SS, func and capture  +5.5 ps (tile 6's    +8.4 ps (tile 7's
+                                   tags)                tags)
+Top hold at FF, func and capture   +2.3 ps              +2.0 ps (tile 0's
+                                                        credit)
+Top setup / hold in shift          +513.2 / +10.0 ps    +546.1 / +8.2 ps
+Flat setup, SS (own check)         +10.3 ps             +9.1 ps
+Flat hold, FF, func / shift        -2.3 / -0.2 ps       +1.0 / +1.4 ps
+Top's own placed cells             17,208               17,184
+Top cell area                      1,729.6 um2          1,705.8 um2
+Top SLVT share                     20.6%                14.2%
+Top hold buffers                   186 (0.7%)           87 (0.3%)
+Mean clock arrival, all registers  312.5 / 199.1 ps     295.8 / 196.6 ps
+(flat, SS / FF)
+Top registers, flow estimate       334.8 / 207.1 ps     299.6 / 195.2 ps
+(SS / FF)
+Farthest register from the mean    10.2 / 8.0 ps        8.3 / 9.8 ps
+(flat, SS / FF)
+Tile power, functional / shift     7.83 / 5.33 mW       same
+Top's own power, functional        8.19 mW (clock       8.02 mW (clock
+                                   0.82, registers      0.95, registers
+                                   0.77, logic 6.60)    0.77, logic 6.29)
+Block power, functional / shift    70.82 / 44.09 mW     70.65 / 44.15 mW
+IR drop, top, functional / shift   1.10% / 0.50%        0.94% / 0.56%
+IR drop summed, functional /       1.59% / 0.65%        1.43% / 0.71%
+shift
+=================================  ===================  ===================
+
+Flat timing by class, func mode, both levels flat on the sign-off's
+parasitics with the 5% derates on every clock path
+(``scripts/path_classes.tcl``), worst slack in ps. The core budgets count
+from ``u_tile1/u_block_fetch.tag_entry[2]`` at SS and
+``u_tile7/u_pair_compare.block_tags[9]`` at FF at release 4.0, and from
+``u_tile3/u_group_table.allocated[57]`` and
+``u_tile1/u_pair_compare.block_tags[211]`` at release 4.1 (the own check's
+sessions), the AXI4-Lite budgets from ``u_axi_regs.s_axi_rdata``
+registers in both.
+
+==============================  ==============  ==============
+Class                           Setup SS,       Hold FF,
+                                4.0 / 4.1       4.0 / 4.1
+==============================  ==============  ==============
+Internal, both levels           +40.0 / +36.0   +8.1 / +8.1
+Tile-buffer inputs              +17.0 / +10.0   -2.3 / +0.8
+Tile-buffer outputs             +8.0 / +13.3    +24.3 / +21.8
+Shader inputs, tiles 1, 2, 5,   +45.6 / +20.9   +58.6 / +60.8
+6
+Shader outputs, tiles 1, 2, 5,  +38.0 / +20.7   +98.7 / +89.3
+6
+Shader ports, tiles 0, 3, 4, 7  +171.5 /        +6.8 / +6.8
+                                +174.6
+Descriptor inputs               +80.2 / +68.5   +9.1 / +10.1
+Descriptor ready                +63.8 / +96.6   +88.3 / +72.4
+AXI4-Lite inputs                +204.5 / +88.3  +6.2 / +5.9
+AXI4-Lite outputs               +672.8 /        +52.9 / +51.2
+                                +664.7
+==============================  ==============  ==============
+
+The class script times the sign-off's parasitics, and the own check the
+flow's extraction, so their worst figures differ by about 1 ps. The shader
+classes of the crossing tiles lost 17 to 25 ps and keep over 20 ps. The
+top's setup repair, which no longer sees the 10 ps offset through the view,
+sized their repeaters less, which was not traced net by net.
+
+Release run
+-----------
+
+Run release-4.1 is ``make signoff`` on a clean clone of ``31f15e4``, with an
+empty home and 8 threads, beside run ci-4.1. It took 47 min 36 s and ended
+with exit 0:
+
+::
+
+    SIGNOFF OPEN vrs_tile (not signed off): 27 passed; open: goals
+    SIGNOFF OPEN huchen_vrs (not signed off): 28 passed; open: levels, goals
+    PASS  record       26 of 26 items passed (tile), 27 of 27 (top)
+    Scan shift check: all 36 chains passed both unloads
+    PASS: 72 figures compared (views-check), PASS: every port agrees
+    own-flat: passed
+
+The shift-power runs are open on their goals alone. The final DEF and GDS of
+both levels are byte-equal to record-4.1's (sha256 ``82f77f31`` and
+``7507be89`` for the tile, ``dcfcf5cd`` and ``33690145`` for the top), and the
+tile's to release 4.0's. ``make views-compare`` against release 4.0's views
+(built from ``9d3191e``) passes with ``VIEWS_UNCHANGED=vrs_tile``: the LEF pins
+of both levels and both tile-buffer pin orders are equal, and every one of
+the tile's 26 view files is equal. The lock's comparison is not applicable
+in a clone outside the project's folder, and ``signoff lock`` passes in the
+working checkout.
+
+Not run or left open
+--------------------
+
+- The margin rule at the top stands open at +8.4 ps. The remaining 1.6 ps
+  at tile 7's tags would need the top's registers earlier at SS alone.
+- The power goals stand open. The tile's two attempts (tile-4.1-hb and
+  tile-4.1-hb-margin) traded the margin rule or moved the tags' hold to the
+  top, and the top's 0.17 mW is the only gain kept.
+- The flat ECO stage mends only paths that enter a tile input, and it does
+  not time setup again after its edits. The sign-off and flat timing judge
+  the result.
+- The shader classes of tiles 1, 2, 5 and 6 lost 17 to 25 ps of flat setup
+  against release 4.0 and keep over 20 ps. Their repeaters were not traced
+  net by net.
+- The tile-4.1-hb-margin tile was taken through the top's flow only to
+  global route (2,051 top hold cells, WNS -16.3 ps and TNS -6,211 ps there),
+  so its flat timing was not measured.
+- The last item of the review's report was cut off and is not recorded.
