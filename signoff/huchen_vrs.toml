@@ -308,7 +308,7 @@ release = true
 # reset; one reset edge fewer must fail the proof
 [[fault]]
 name = "fetch_reset_one_edge_short"
-build = "sed -i 's/RESET_CYCLES = 16/RESET_CYCLES = 15/' formal/fetch_reset_top.sv"
+build = "sed -i 's/RESET_CYCLES = 16/RESET_CYCLES = 15/' formal/fetch_reset_harness.sv"
 command = "make proof-fetch-reset"
 says = "FAIL proof"
 release = true
