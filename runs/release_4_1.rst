@@ -288,6 +288,14 @@ the tile's 26 view files is equal. The lock's comparison is not applicable
 in a clone outside the project's folder, and ``signoff lock`` passes in the
 working checkout.
 
+``signoff run --release`` on these layouts (run release-check-4.1) caught
+the tile's 6 faults and 13 of the top's 14. The fault
+``fetch_reset_one_edge_short`` still shortened the reset in the proof's top,
+from which the reset length had moved to the harness when the proof's clock
+was put under the solver, so the proof passed. With the fault's edit on the
+harness (``8b14bf7``, run release-check-4.1b) all 14 are caught, and both
+levels fail only on the open rows, since a release admits none.
+
 Not run or left open
 --------------------
 
