@@ -585,8 +585,8 @@ numbering continues from the table above.
      - Flat timing judges every output in every mode and corner, and the
        stage's log lists every endpoint under its target that enters no
        tile input. The measured offset at FF leaves the top's registers
-       after the tiles' (the view reads inputs 2.4 ps better than flat),
-       not before them.
+       after the tiles' (the view reads inputs 1.2 to 2.7 ps better than
+       flat), not before them, and flat output hold is +21.8 ps.
      - ``make own-flat``; ``make view-against-flat``; the flat ECO stage's
        log (Release 4.1 record)
    * - R-60
@@ -596,15 +596,15 @@ numbering continues from the table above.
        own sign-off at FF.
      - High
      - Kept at 1 ps, because 2 ps slowed the credit inputs by 5 ps more at
-       SS. The top's sign-off reads the result.
+       SS. The top's sign-off reads +2.0 ps of hold at FF.
      - The top's sign-off hold at FF (Release 4.1 record)
    * - R-61
      - With the top's registers ahead of the tiles' at FF, the top's hold
        repair would put a hold cell on about every one of the 2,048 tags.
      - Medium
-     - None needed as built: the lag leaves the top's registers 2.4 ps
-       after the tiles' at FF. The Specification gives the measured offsets
-       beside the derivation.
+     - None needed as built: the lag leaves the top's registers 1.2 to
+       2.7 ps after the tiles' at FF, and the top took 87 hold cells. The
+       Specification gives the measured offsets beside the derivation.
      - The top's hold-cell share (``make own-cell-mix``)
    * - R-62
      - The tile's 10 ps hold margin does not follow from its derivation:

@@ -435,9 +435,10 @@ Power                  Energy per cycle of the tile         Unchanged tile. Shor
 The lag is derived from the two offsets. A lag of L at FF moves the top's
 registers by about 1.55 L at SS, so the offsets become 3.4 + L at FF and
 12.1 + 1.55 L at SS, and L = -6 ps splits them evenly. The tree builder
-does not build the lag exactly. Measured on the routed top (Release 4.1
-record), the view reads 3.0 ps worse than flat timing at SS and 2.4 ps
-better at FF, against 11.8 and 4.5 ps at release 4.0. A lag of -4 ps left
+does not build the lag exactly. Measured on release 4.1's routed top
+(Release 4.1 record), the view reads 1.1 to 2.5 ps worse than flat timing
+at SS and 1.2 to 2.7 ps better at FF, against 11.8 and 4.5 ps at release
+4.0. A lag of -4 ps left
 nine credit and tag inputs short of flat hold by up to 5.3 ps, and -7 ps
 built a tree 30 ps longer that took 2,791 hold cells.
 
