@@ -174,3 +174,16 @@ view-against-flat:
 	  grep -E '^(REFERENCE|CLASS|FAIL)' $$log || { echo "FAIL compare:$$level:$$corner: no result, see $$log"; failed=1; }; \
 	done; done; exit $$failed
 COMPARE_PATHS ?= 6 tbuf_rd_data* 7 tbuf_wr_credit
+
+# Power of each level broken down by cell class, unit and clock, from the
+# sign-off's power runs; POWER_PERIOD is the workload's clock period in ns
+POWER_PERIOD ?= 0.909
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(OWN)/power
+	python3 scripts/power_table.py --run $(OWN_SIGNOFF)/vrs_tile --def $(OWN_TILE_DEF) --synth $(OWN_TILE_SYNTH) \
+	  --level vrs_tile --period $(POWER_PERIOD) --json $(OWN)/power/vrs_tile.json > $(OWN)/power/vrs_tile.txt
+	python3 scripts/power_table.py --run $(OWN_SIGNOFF)/huchen_vrs --def $(OWN_TOP_DEF) --synth $(OWN_TOP_SYNTH) \
+	  --level huchen_vrs --block-lef $(OWN_TILE_LEF) --period $(POWER_PERIOD) --json $(OWN)/power/huchen_vrs.json \
+	  > $(OWN)/power/huchen_vrs.txt
+	grep -h '^power:' $(OWN)/power/vrs_tile.txt $(OWN)/power/huchen_vrs.txt
