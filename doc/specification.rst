@@ -477,6 +477,48 @@ testbench, equivalence to the RTL, coverage and the mutants judge them as
 before, and two proofs compare release 3.0's units with release 4.0's
 (Verification, section Release 4.0 RTL changes).
 
+Release 4.2
+~~~~~~~~~~~
+
+Release 4.2 keeps release 4.1's RTL, constraints and layouts. Its hold
+budget at the tile-buffer inputs is derived again from release 4.1's
+layouts, for the tags and the write credit apart, and it decides that the
+tile keeps its 10 ps margin at both.
+
+The budget compares the tile's own hold with flat hold at each tile, both at
+FF on the sign-off's parasitics. The tile alone has +9.2 ps at its tags and
++6.9 ps at its credit input. A tile's need is the tile's figure less its
+flat figure, and the credit's flat figure is the one before the flat ECO
+stage.
+
+============  ==========  =================  ===============  =================
+Input         Tile alone  Flat, by tile      Need, by tile    Covered by
+============  ==========  =================  ===============  =================
+Tags          +9.2 ps     +4.2 to +10.0 ps   -0.8 to 5.0 ps   the tile, with
+                                                              4.2 ps to spare
+Write credit  +6.9 ps     -1.9 to +4.0 ps    2.9 to 8.8 ps    the tile at tiles
+                                                              4 and 5, the flat
+                                                              ECO stage at the
+                                                              other six
+============  ==========  =================  ===============  =================
+
+Every tile needs 0 ps at its tags and 2.9 ps at its credit, and the flat ECO
+stage aims 1 ps above 0, so by the budget the tags could keep about 2 ps in
+the flow where they keep 10 ps. Two trials gave the tags 6 ps and 3 ps. The
+tags with the least setup carry few hold cells, so their setup did not rise,
+and the top then took the hold that the tiles had held, with 1,104 to 3,258
+hold cells of its own (Release 4.2 record). A ps of hold at FF costs about
+2.4 ps of setup at SS at either level, so moving hold between the levels
+gains nothing at a tile whose own inputs bind. The margin stays 10 ps at the
+tags and the credit, and a difference between tiles stays with the flat ECO
+stage.
+
+The top's margin rule is bound at the same window. At tile 7's tags the top
+puts a delay cell in front of the port buffer for hold at FF, and its delay
+at SS is what holds the setup slack to +8.4 ps. Clocking tiles 3 and 7
+later by a slower driver of their clock pin moved the bound to tile 2's tags
+at +9.1 ps, and the top's repair then spent 0.4 mW on faster port buffers.
+
 Floorplan
 ---------
 
@@ -629,6 +671,20 @@ at SS in every mode, and flat setup and hold across the levels stay at 0 or
 above. Release 3.0 keeps +57.1 ps of setup slack in the tile and
 +47.0 ps at the top, and flat timing +3.4 ps of setup and +1.8 ps of hold. Hold buffers stay under 8% of cell area
 and SLVT at most 35% of cells at each level.
+
+At the 1.1 GHz grade the goals are release 3.0's energy per cycle, 1.1 times
+its power: 7.23 mW a tile and 66.07 mW in all, 5.206 mW and 43.105 mW in
+shift. Release 4.1's tile draws 7.83 mW, 8.3% over, and its top's own cells
+8.02 mW, under their 8.22 mW. Broken down beside release 3.0 at the grade's
+rate (Release 4.2 record), the tile's excess of 0.60 mW lies in 1,153 SLVT
+flops on the tile-buffer and shader ports (+0.32 mW, the write data alone
++0.16 mW), in hold cells, whose power is mostly on the tags (+0.15 mW), in the
+clock gates that the tree builder took to SLVT (+0.09 mW) and in logic and
+port buffers that repair sized up (+0.08 mW), less 0.05 mW in the tree. The
+first two follow from the 189 ps that the grade leaves inside the tile for a
+tile-buffer path. The attempts to take them out missed the margin rule or
+moved the cost into the clock tree or the top, so the goals stand unmet at the
+grade.
 
 Power grid
 ----------
