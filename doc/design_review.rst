@@ -17,7 +17,8 @@ release 3.0's clock gates, R-45 to R-47 from the review of release 3.0, and
 R-48 to R-58 from the review of the plan of release 4.0, the 1.1 GHz grade,
 before its first RTL change, and R-59 to R-65 from the review of release
 4.1's change to the top's clock tree and flow, before its release run. The
-last item of that review's report was cut off and is not recorded.
+last item of that review's report was cut off and is not recorded. R-66 to
+R-72 come from the review of release 4.1, which opened release 4.2.
 
 .. list-table::
    :header-rows: 1
@@ -641,3 +642,66 @@ numbering continues from the table above.
        group's clock (constraints of shift mode), whose mean includes the
        top's group reset registers.
      - The top's sign-off in shift mode; ``make own-flat`` in shift mode
+   * - R-66
+     - The tile's 10 ps hold margin was derived from release 4.0's top, and
+       release 4.1 moved the top's registers. Flat hold reads +4.2 to
+       +10.0 ps at the tags and +0.8 to +5.6 ps at the credit, and each ps
+       of hold at FF on a tag costs about 2.4 ps of setup at SS.
+     - Medium
+     - Derived again per class (Specification, section Timing, Release
+       4.2): the tiles need -0.8 to 5.0 ps of the tile's margin at the tags
+       and 2.9 to 8.8 ps at the credit. Trials with the tags at 6 and 3 ps
+       gained no setup at the worst tags and moved the hold to the top, so
+       the margin stays 10 ps.
+     - Runs tile-4.2-b6 to tile-4.2-b3-c8 and top-4.2-1 to top-4.2-4
+   * - R-67
+     - The eight tiles are one hardened tile, so a uniform margin must
+       cover the worst tile, where the top could answer each tile apart.
+     - Low
+     - The tags need nothing of the top (the tile covers every tile with
+       4.2 ps to spare), and the credit inputs of six tiles stay with the
+       flat ECO stage.
+     - The flat ECO stage's log; ``make own-flat``
+   * - R-68
+     - The grade's power rise was split only roughly, without release
+       3.0's breakdown by cell class, unit and clock.
+     - Medium
+     - Release 3.0 built again and both releases broken down by ``make
+       power-breakdown`` (Release 4.2 record, section Where the power goes).
+     - Runs base-3.0 and breakdown-4.2
+   * - R-69
+     - The tile's tree balanced to 10 ps was not measured against release
+       3.0's, nor the branch that clocks the port registers.
+     - Medium
+     - The tree draws 0.05 mW less than release 3.0's at the grade's rate,
+       and its gates 0.09 mW more (SLVT). An early branch for the port
+       registers cost the tree 0.14 to 0.85 mW, and LVT gates 0.17 mW of
+       tree buffers.
+     - Runs tile-4.2-e1 to tile-4.2-e3 and tile-4.2-g
+   * - R-70
+     - The tag capture keeps two entries of raw tags (512 flops, each tag
+       bit on two flops behind one hold cell) and the write data stage 512
+       flops, which are the grade's SLVT registers, and neither structure
+       was revisited.
+     - Medium
+     - Not changed at the RTL. Their SLVT cost is 0.087 and 0.163 mW. One
+       capture register per tag bit clocks 256 flops in every cycle where
+       the entries clock 512 in every other, so it saves at most the second
+       load on each hold cell. Their cells and clocks were tried instead,
+       and the structure stays listed as untried.
+     - Release 4.2 record, sections Where the power goes and Attempts
+   * - R-71
+     - The releases table does not say which release is signed off.
+     - Low
+     - The table gives each release's verdict with its run, and the opening
+       names release 3.0 as the latest signed off at 1.0 GHz.
+     - ``README.rst``
+   * - R-72
+     - The flat ECO stage does not time setup again, and the shader classes
+       of tiles 1, 2, 5 and 6 lost 17 to 25 ps of flat setup in release
+       4.1 without a trace net by net.
+     - Medium
+     - Unchanged in release 4.2, whose layouts are release 4.1's. The
+       sign-off and flat timing judge the stage's edits, and the shader
+       classes keep over 20 ps; the trace stays listed as not done.
+     - ``make own-flat``; ``scripts/path_classes.tcl`` flat
