@@ -19,15 +19,17 @@ Constraints check. With ``make -j6 THREADS=1`` the two targets take about a
 minute from an empty views folder (62 s measured).
 
 The views of release 2.0 keep release 1.1's pins, those of release 3.0
-keep release 2.1's, those of release 4.0 keep release 3.0's, and those of
-release 4.1 keep release 4.0's: the LEF pins of both levels (names, directions, uses,
+keep release 2.1's, those of release 4.0 keep release 3.0's, those of
+release 4.1 keep release 4.0's and those of release 4.2 keep release 4.1's:
+the LEF pins of both levels (names, directions, uses,
 layers and shapes) and both tile-buffer pin orders are equal to those of the
 earlier release's views, built once from its release
 commit (see Views of another release), so you can swap the releases' views
 without touching the floorplan that holds the block. Release 4.1's tile
-views are release 4.0's, file for file. The figures in the tables below are
-release 4.1's (run release-4.1), and ``build/views/model_check.txt`` and
-``sdc_check.txt`` hold them in full.
+views are release 4.0's, file for file, and release 4.2's views of both
+levels are release 4.1's, file for file (run release-4.2). The figures in
+the tables below are release 4.1's (run release-4.1), and
+``build/views/model_check.txt`` and ``sdc_check.txt`` hold them in full.
 
 =========================  =======================================================  ==========================
 View                       File under ``build/views/``                              One for each
@@ -381,7 +383,8 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 for shift with random scan data.
 
 Release 4.1 draws the power below at 0.909 ns, at TT with the workload's
-own activity (run release-4.1). Size the chip's grid and supply for 1.25 times
+own activity (run release-4.1), and release 4.2 the same (run
+release-4.2). Size the chip's grid and supply for 1.25 times
 the functional figure, the limit's own factor. At a slower clock the
 dynamic part scales with the clock's rate.
 

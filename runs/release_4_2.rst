@@ -248,3 +248,35 @@ The layouts of release 4.2 are release 4.1's, so every figure of the
 sign-off, of flat timing and of the views is the same (Release 4.1 record,
 sections Release 4.1 against release 4.0 and Model against flat after the
 change).
+
+Release run
+-----------
+
+Run release-4.2 is ``make signoff`` on a clean clone of ``ba0ca36``, with an
+empty home and 8 threads. It took 49 min 0 s and ended with exit 0:
+
+::
+
+    SIGNOFF OPEN vrs_tile (not signed off): 27 passed; open: goals
+    SIGNOFF OPEN huchen_vrs (not signed off): 28 passed; open: levels, goals
+    vrs_tile:   power_mw=7.8287 setup_slack_ns=0.012788 hold_slack_ns=0.008123
+    huchen_vrs: power_mw=70.647 setup_slack_ns=0.008368 hold_slack_ns=0.001957
+    shift runs: power_mw=5.3259 (tile), 44.152 (block), open on goals
+    PASS  record       26 of 26 items passed (tile), 27 of 27 (top)
+    Scan shift check: all 36 chains passed both unloads
+    PASS: 72 figures compared, PASS: every port agrees (views-check)
+    PASS flat:func:SS:setup: worst setup slack 9.1 ps
+    PASS flat:func:FF:hold: worst hold slack 1.0 ps
+    PASS flat:shift:FF:hold: worst hold slack 1.4 ps
+    Own checks: every step passed
+
+The final DEF and GDS of both levels have the SHA-256 of release 4.1's
+(``82f77f31`` and ``7507be89`` for the tile, ``dcfcf5cd`` and ``33690145``
+for the top). ``make views-compare`` against release 4.1's views (built from
+``31f15e4``), with both levels named unchanged, found every view file of
+both levels equal (26 and 35 files) and both tile-buffer pin orders equal.
+The lock's comparison is not applicable in a clone outside the project's
+folder, and ``signoff lock`` passes in the working checkout.
+
+CI (run ci-4.2) passed on a clean clone of ``ba0ca36`` with an empty home in
+891 s on 6 threads.
