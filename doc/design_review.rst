@@ -701,7 +701,10 @@ numbering continues from the table above.
        of tiles 1, 2, 5 and 6 lost 17 to 25 ps of flat setup in release
        4.1 without a trace net by net.
      - Medium
-     - Unchanged in release 4.2, whose layouts are release 4.1's. The
-       sign-off and flat timing judge the stage's edits, and the shader
-       classes keep over 20 ps; the trace stays listed as not done.
-     - ``make own-flat``; ``scripts/path_classes.tcl`` flat
+     - The stage is unchanged in release 4.2, whose layouts are release
+       4.1's, and the sign-off and flat timing judge its edits. The shader
+       classes were traced against release 4.0 built again: the loss is in
+       the top's repeater chains across the neighbouring tile (8 to 36 ps),
+       and at tile 5's outputs in the common clock path credited back
+       (18 ps). Every class keeps over 20 ps on the sign-off's parasitics.
+     - Run trace-4.2 (Release 4.2 record); ``make own-flat``

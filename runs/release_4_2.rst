@@ -241,6 +241,43 @@ clock structure. They were trials, judged at the tile and, for e1, through
 the top, and none was kept, so no review was held for them; a release that
 takes one up needs the review first.
 
+Shader classes of the crossing tiles
+------------------------------------
+
+Release 4.1's record left the 17 to 25 ps of flat setup that the shader
+classes of tiles 1, 2, 5 and 6 lost against release 4.0 untraced. Release
+4.0's layouts were built again from ``9d3191e`` through the final stage
+(run trace-4.2; the tile's DEF is byte-equal to release 4.1's), and
+``scripts/path_classes.tcl`` timed both releases flat at SS in func mode on
+the flow's extraction. Each worst path splits into its clock arrivals, the
+common clock path credited back (CRPR) and the data path, in ps, 4.0 to 4.1:
+
+==========  ==============  ==============  ==============  ==============
+Class       Slack           Data path       Clock shift,    CRPR
+                                            launch and
+                                            capture
+==========  ==============  ==============  ==============  ==============
+shd1 in     +39.0 to +19.8  +17.8           -18.0, -15.8    0 and 0
+shd2 in     +48.4 to +20.0  +30.6           -18.0, -16.8    0 and 0
+shd5 in     +51.8 to +18.8  +34.4           -18.0, -16.0    0 and 0
+shd6 in     +55.1 to +18.0  +35.9           -18.0, -19.4    0 and 0
+shd1 out    +23.3 to +14.1  +8.2            -16.6, -15.8    13.9 to 12.2
+shd2 out    +30.8 to +24.1  +15.0           -17.3, -15.8    13.9 to 20.8
+shd5 out    +51.5 to +12.8  +24.5           -19.7, -15.8    30.2 to 12.2
+shd6 out    +22.9 to +19.5  +10.0           -19.2, -15.8    13.9 to 17.2
+==========  ==============  ==============  ==============  ==============
+
+Release 4.1's shorter top tree moved every clock arrival 16 to 20 ps
+earlier at SS, which largely cancels between launch and capture. The loss
+is in the data paths across the neighbouring tile, which the top's repair
+built again: tile 6's worst return input now crosses six ``BUFx2``
+repeaters of three thresholds after its port buffer (232 ps from the port to
+the last of them, one RVT at 43 ps and three LVT at 33 to 36 ps) where
+release 4.0's crossed four (190 ps). Tile 5's request output also lost 18 ps of CRPR, because flat
+timing now counts its budget from a register of tile 3, which shares less of
+its clock path than release 4.0's reference in tile 5. Every class keeps
+over 12 ps on this extraction and over 20 ps on the sign-off's.
+
 Release 4.2 against release 4.1
 -------------------------------
 
@@ -280,3 +317,35 @@ folder, and ``signoff lock`` passes in the working checkout.
 
 CI (run ci-4.2) passed on a clean clone of ``ba0ca36`` with an empty home in
 891 s on 6 threads.
+
+``signoff run --release`` on the release run's layouts (run
+release-check-4.2) caught every release fault, 6 in the tile and 14 at the
+top, and failed at both levels only on the open rows, since a release admits
+none:
+
+::
+
+    PASS  faults       6 of 6 items passed (tile)
+    SIGNOFF FAIL vrs_tile (not signed off): 27 passed; failed: goals
+    PASS  faults       14 of 14 items passed (top)
+    SIGNOFF FAIL huchen_vrs (not signed off): 28 passed; failed: levels, goals
+
+Not run or left open
+--------------------
+
+- The rows of ``signoff/pending``: the power goals of both levels and modes
+  (the tile 8.3% over release 3.0's energy a cycle), the top's margin rule
+  (+8.4 ps against +10 ps) and the top's ``levels`` row.
+- The tag capture and the write data stage were not changed at the RTL.
+  One capture register per tag bit would clock 256 flops in every cycle
+  where the entries clock 512 in every other, so it was weighed to save at
+  most the hold cells' second load, and was not built.
+- The trials' shift power was not measured, nor any trial tile's views
+  checked against flat timing, since none was kept.
+- The early capture trials changed the tile's clock structure without a
+  review; none was kept.
+- The top's tree is not reproducible against a new tile's views, and no
+  trial found a way to build its register lag to within 1 ps. A release
+  with a new tile will need that first.
+- The flat ECO stage still mends only paths that enter a tile input and
+  does not time setup again after its edits.
