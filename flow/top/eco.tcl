@@ -101,6 +101,51 @@ if {$edits || $repair} {
   puts "ECO: the routed timing meets its margins, so the routes stay as they are"
 }
 
+# Move each hold cell in front of a tile input that is short of the margin
+# rule at SS to the fastest threshold twin that keeps the input's hold at FF
+# over its target. Repair keeps the first cell that meets hold, which at the
+# tag inputs was an RVT delay cell with over 15 ps of hold to spare. The twins
+# share their footprint, so no wire moves.
+set swapped 0
+foreach inst [get_cells -quiet hold*] {
+  set pin ""
+  set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set load_cell [get_cells -of_objects $loads]
+    if {[get_property $load_cell ref_name] eq "vrs_tile"} {
+      set pin $loads
+      break
+    }
+    if {![string match BUF* [get_property $load_cell ref_name]]} break
+    set net [get_nets -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
+  }
+  if {$pin eq ""} continue
+  set setup [get_property [find_timing_paths -through $pin -path_delay max -scene SS] slack]
+  if {$setup >= $recovery_setup_target} continue
+  set original [get_property $inst ref_name]
+  set best $original
+  set best_setup $setup
+  foreach threshold {L SL} {
+    if {![regsub {_ASAP7_75t_\w+$} $original _ASAP7_75t_$threshold twin] || $twin eq $original} continue
+    replace_cell $inst $twin
+    set twin_setup [get_property [find_timing_paths -through $pin -path_delay max -scene SS] slack]
+    set twin_hold [get_property [find_timing_paths -through $pin -path_delay min -scene FF] slack]
+    if {$twin_hold >= $recovery_hold_target && $twin_setup > $best_setup} {
+      set best $twin
+      set best_setup $twin_setup
+    }
+  }
+  replace_cell $inst $best
+  if {$best ne $original} {
+    incr swapped
+    puts [format "ECO: %s before %s from %s to %s, setup at SS %+.1f to %+.1f ps" [get_full_name $inst] \
+      [get_full_name $pin] $original $best $setup $best_setup]
+  }
+}
+puts "ECO: $swapped hold cells moved to a faster threshold"
+
 puts [join [cell_mix] \n]
 puts [join [repair_shares] \n]
 save_stage eco

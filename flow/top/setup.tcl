@@ -142,6 +142,14 @@ set hold_buffer_percent 8
 set route_hold_margin 1
 set eco_hold_margin 1
 
+# Hold cells before tile inputs under 12 ps of setup in the flow (the margin
+# rule's 10 ps and the 1 ps by which the flow reads better than the
+# sign-off) move to a faster threshold where the input keeps 4 ps of hold at
+# FF: the top's 1 ps and the 2.7 ps by which the tile's view reads a tile
+# input's hold better than flat timing
+set recovery_setup_target 12
+set recovery_hold_target 4
+
 # Free the delay cells for hold repair alone, since the top's rows are far
 # from full
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
