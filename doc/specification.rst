@@ -376,7 +376,9 @@ Tile shader ports     279 ps      As release 3.0.
 Top tile-buffer       40 ps       Port buffer alone. The top's registers
 ports                             stand 6 ps ahead of the tree's balance at
                                   FF, and its hold repair keeps 1 ps in
-                                  hand.
+                                  hand. A hold cell before a tile input
+                                  under the margin rule takes its fastest
+                                  threshold that keeps 4 ps of hold.
 Top crossing shader   150 ps      The nets of tiles 1, 2, 5 and 6 are kept to
 nets                              M6 and M7, whose wider tracks have less
                                   resistance than M4's, and repair places
@@ -480,10 +482,10 @@ before, and two proofs compare release 3.0's units with release 4.0's
 Release 4.2
 ~~~~~~~~~~~
 
-Release 4.2 keeps release 4.1's RTL, constraints and layouts. Its hold
-budget at the tile-buffer inputs is derived again from release 4.1's
-layouts, for the tags and the write credit apart, and it decides that the
-tile keeps its 10 ps margin at both.
+Release 4.2 keeps release 4.1's RTL, constraints and tile, and changes the
+top's ECO round. Its hold budget at the tile-buffer inputs is derived again
+from release 4.1's layouts, for the tags and the write credit apart, and it
+decides that the tile keeps its 10 ps margin at both.
 
 The budget compares the tile's own hold with flat hold at each tile, both at
 FF on the sign-off's parasitics. The tile alone has +9.2 ps at its tags and
@@ -513,11 +515,17 @@ gains nothing at a tile whose own inputs bind. The margin stays 10 ps at the
 tags and the credit, and a difference between tiles stays with the flat ECO
 stage.
 
-The top's margin rule is bound at the same window. At tile 7's tags the top
-puts a delay cell in front of the port buffer for hold at FF, and its delay
-at SS is what holds the setup slack to +8.4 ps. Clocking tiles 3 and 7
-later by a slower driver of their clock pin moved the bound to tile 2's tags
-at +9.1 ps, and the top's repair then spent 0.4 mW on faster port buffers.
+The top's margin rule was bound at two tag inputs alone,
+``tbuf_rd_data[18]`` of tiles 3 and 7 (+9.8 and +8.4 ps through the view,
+every other tag input over +12 ps). The top's hold repair had put an RVT
+delay cell (``HB1xp67``) in front of each, the first cell that met hold,
+and left them over 15 ps of hold at FF, while their delay at SS held the
+setup under the rule. The top's ECO round therefore takes each hold cell
+in front of a tile input with under 12 ps of setup in the flow to the
+fastest threshold twin that leaves the input 4 ps of hold at FF: the top's
+1 ps and the 2.7 ps by which the view reads a tile input's hold better than
+flat timing. The twins share the footprint, so no wire moves. Both cells
+move to SLVT, and the top's setup rises to +12.5 ps.
 
 Floorplan
 ---------

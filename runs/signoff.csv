@@ -20,7 +20,7 @@ huchen_vrs,hold_slack_ns,0.001957
 huchen_vrs,max_delays_ns,2.159
 huchen_vrs,period_ns,0.909
 huchen_vrs,power_mw,70.6469
-huchen_vrs,setup_slack_ns,0.008368
+huchen_vrs,setup_slack_ns,0.012488
 huchen_vrs,synth_cells,3876
 huchen_vrs,timed_endpoints,29696
 huchen_vrs,wire_length_um,177040
