@@ -26,8 +26,10 @@ layers and shapes) and both tile-buffer pin orders are equal to those of the
 earlier release's views, built once from its release
 commit (see Views of another release), so you can swap the releases' views
 without touching the floorplan that holds the block. Release 4.1's tile
-views are release 4.0's, file for file, and release 4.2's views of both
-levels are release 4.1's, file for file (run release-4.2). The figures in
+views are release 4.0's, file for file. Release 4.2's tile views are
+release 4.1's, file for file, and its top's views keep release 4.1's LEF
+and pin orders, while its GDS, netlist, parasitics and timing views differ
+by the two hold cells that its ECO round moved to SLVT (record-4.2). The figures in
 the tables below are release 4.1's (run release-4.1), and
 ``build/views/model_check.txt`` and ``sdc_check.txt`` hold them in full.
 
@@ -383,8 +385,8 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 for shift with random scan data.
 
 Release 4.1 draws the power below at 0.909 ns, at TT with the workload's
-own activity (run release-4.1), and release 4.2 the same (run
-release-4.2). Size the chip's grid and supply for 1.25 times
+own activity (run release-4.1), and release 4.2 the same to 0.01 mW
+(record-4.2). Size the chip's grid and supply for 1.25 times
 the functional figure, the limit's own factor. At a slower clock the
 dynamic part scales with the clock's rate.
 

@@ -5,10 +5,13 @@ Release 4.2 is a power-recovery job on the 1.1 GHz grade: the tile's
 energy per cycle against release 3.0's, and the top's margin rule at the
 tile-buffer inputs. Its power breakdown and hold budget are below, and
 fifteen trials of the tile and the top with them. None gave a tile under its
-goal with both levels inside the margin rule and flat timing clean, so
-release 4.2 keeps release 4.1's RTL, constraints and layouts, and its open
-rows are release 4.1's with the figures and causes found here. The tile
-draws 8.3% more energy a cycle than release 3.0's.
+goal with both levels inside the margin rule and flat timing clean, so the
+tile stays release 4.1's, byte for byte, and draws 8.3% more energy a cycle
+than release 3.0's. The trials showed that the top's margin rule was bound
+at two tag inputs by two delay cells with hold to spare, and a step of the
+top's ECO round now gives such cells a faster threshold: the top meets the
+margin rule at +12.5 ps. Release 4.2 is open on the power goals and the
+top's ``levels`` row.
 
 Where the power goes
 --------------------
@@ -236,10 +239,43 @@ top-4.2-6     Release 4.1's tile, tiles 3   153     8.435 mW    +9.1 / +1.0   +5
   LVT twins 2.1 ps ahead at FF and 4.8 ps after at SS, where release 4.1's
   lag gives 3.1 ps ahead at FF and 0.6 ps after at SS.
 
-No trial was kept. The early capture trials (e1 to e3) change the tile's
-clock structure. They were trials, judged at the tile and, for e1, through
-the top, and none was kept, so no review was held for them; a release that
-takes one up needs the review first.
+No tile trial was kept. The early capture trials (e1 to e3) change the
+tile's clock structure. They were trials, judged at the tile and, for e1,
+through the top, and none was kept, so no review was held for them; a
+release that takes one up needs the review first.
+
+The top's margin rule
+---------------------
+
+Timed through the tile's view on release 4.1's layouts, only two tag
+inputs had under 12 ps of setup at SS: ``tbuf_rd_data[18]`` of tile 7
+(+8.3 ps) and of tile 3 (+9.7 ps). Each had an RVT ``HB1xp67`` delay cell of
+the top's hold repair in front of its port buffer, 32 ps at SS, and over
+15 ps of hold at FF with it. Repair keeps the first cell that meets hold
+and does not take a cell back to a faster one where setup needs it. Trying
+each twin and the port buffer's sizes on the final database (own timing on
+the flow's constraints and extraction):
+
+====================  ==========  ==========  ==========  ==========
+Cell before the pin   Tile 7      Tile 7      Tile 3      Tile 3
+                      setup SS    hold FF     setup SS    hold FF
+====================  ==========  ==========  ==========  ==========
+``HB1xp67`` RVT       +9.2        +17.2       +9.4        +16.9
+``HB1xp67`` LVT       +17.6       +15.0       +17.9       +14.7
+``HB1xp67`` SLVT      +22.5       +13.7       +22.7       +13.3
+``BUFx2`` SLVT        +24.9       +12.7       +25.1       +12.3
+====================  ==========  ==========  ==========  ==========
+
+Run top-4.2-7 gave both cells their SLVT twins on release 4.1's final
+top, which moves no wire: the top's sign-off setup rose from +8.4 to
++12.5 ps, flat setup from +9.1 to +11.6 ps, and every hold figure stayed as
+it was. The top's ECO round now does the same by rule (``2b2159f``): each
+hold cell that stands before a tile input with under 12 ps of setup in the
+flow takes the fastest threshold twin that leaves the input 4 ps of hold at
+FF through the view, the top's 1 ps and the 2.7 ps by which the view reads
+a tile input's hold better than flat timing. The flat ECO stage then works
+on the result, and made release 4.1's seven edits again. In the working
+build (run eco-4.2) the round moved exactly those two cells.
 
 Shader classes of the crossing tiles
 ------------------------------------
@@ -281,61 +317,85 @@ over 12 ps on this extraction and over 20 ps on the sign-off's.
 Release 4.2 against release 4.1
 -------------------------------
 
-The layouts of release 4.2 are release 4.1's, so every figure of the
-sign-off, of flat timing and of the views is the same (Release 4.1 record,
-sections Release 4.1 against release 4.0 and Model against flat after the
-change).
+The tile is release 4.1's byte for byte, so its figures are given once. At
+the top only the two cells' threshold differs. Figures of the sign-off
+(record-4.2 and release-4.1) and of the own checks:
 
-Release run
------------
+=================================  ===================  ===================
+Figure                             Release 4.1          Release 4.2
+=================================  ===================  ===================
+Tile setup / hold, every mode      +12.8 / +8.1 ps      same
+Tile power, functional / shift     7.83 / 5.33 mW       same
+Top setup at SS, func and capture  +8.4 ps (tile 7's    +12.5 ps
+                                   tags)
+Top hold at FF, func and capture   +2.0 ps              +2.0 ps
+Flat setup at SS (own check)       +9.1 ps              +11.6 ps
+Flat hold at FF, func / shift      +1.0 / +1.4 ps       +1.0 / +1.4 ps
+Top's hold buffers                 87 (0.3%)            87 (0.3%), two of
+                                                        them SLVT
+Top's SLVT share of cells          14.2%                14.3%
+Block power, functional / shift    70.65 / 44.15 mW     70.65 / 44.15 mW
+=================================  ===================  ===================
 
-Run release-4.2 is ``make signoff`` on a clean clone of ``ba0ca36``, with an
-empty home and 8 threads. It took 49 min 0 s and ended with exit 0:
+Every other figure of the Release 4.1 record, section Release 4.1 against
+release 4.0, holds for release 4.2.
+
+Release runs
+------------
+
+Run release-4.2-1 was ``make signoff`` on a clean clone of ``ba0ca36``,
+the first release commit of 4.2, which kept release 4.1's layouts. It took
+49 min 0 s on 8 threads and gave release 4.1's figures, DEFs, GDS and views
+at both levels (``make views-compare`` against release 4.1's views, both
+levels named unchanged: every view file equal). CI passed on the same commit
+in 891 s (ci-4.2-1), and ``signoff run --release`` (release-check-4.2-1)
+caught 6 of 6 faults in the tile and 14 of 14 at the top, failing only on
+the open rows. The top's margin step came after it.
+
+Run record-4.2 was ``make signoff SIGNOFF_ARGS=--record`` in the working
+checkout at ``2b2159f`` (44 min 3 s, 8 threads): tile ``SIGNOFF OPEN`` on
+goals, top ``SIGNOFF OPEN`` on levels and goals with +12.5 ps of setup,
+views-check and every own check passing, flat setup +11.6 ps.
+
+Run release-4.2 is ``make signoff`` on a clean clone of ``f76cd3e``, the
+release commit, with an empty home and 8 threads. It took 46 min 44 s and
+ended with exit 0:
 
 ::
 
     SIGNOFF OPEN vrs_tile (not signed off): 27 passed; open: goals
     SIGNOFF OPEN huchen_vrs (not signed off): 28 passed; open: levels, goals
     vrs_tile:   power_mw=7.8287 setup_slack_ns=0.012788 hold_slack_ns=0.008123
-    huchen_vrs: power_mw=70.647 setup_slack_ns=0.008368 hold_slack_ns=0.001957
+    huchen_vrs: power_mw=70.647 setup_slack_ns=0.012488 hold_slack_ns=0.001957
     shift runs: power_mw=5.3259 (tile), 44.152 (block), open on goals
     PASS  record       26 of 26 items passed (tile), 27 of 27 (top)
     Scan shift check: all 36 chains passed both unloads
     PASS: 72 figures compared, PASS: every port agrees (views-check)
-    PASS flat:func:SS:setup: worst setup slack 9.1 ps
+    PASS flat:func:SS:setup: worst setup slack 11.6 ps
     PASS flat:func:FF:hold: worst hold slack 1.0 ps
     PASS flat:shift:FF:hold: worst hold slack 1.4 ps
     Own checks: every step passed
 
-The final DEF and GDS of both levels have the SHA-256 of release 4.1's
-(``82f77f31`` and ``7507be89`` for the tile, ``dcfcf5cd`` and ``33690145``
-for the top). ``make views-compare`` against release 4.1's views (built from
-``31f15e4``), with both levels named unchanged, found every view file of
-both levels equal (26 and 35 files) and both tile-buffer pin orders equal.
-The lock's comparison is not applicable in a clone outside the project's
-folder, and ``signoff lock`` passes in the working checkout.
+The final DEF and GDS have the SHA-256 of record-4.2's at both levels
+(``82f77f31`` and ``7507be89`` for the tile, release 4.1's, and
+``c379d3ca`` and ``16677203`` for the top). ``make views-compare`` against
+release 4.1's views, built again from ``31f15e4`` outside this checkout
+(their DEFs equal to release 4.1's), with the tile named unchanged, passes:
+the LEF pins of both levels, both tile-buffer pin orders and all 26 of the
+tile's view files are equal. The top's GDS, netlist, parasitics and nine
+timing views differ by the two cells. The lock's comparison is not
+applicable in a clone outside the project's folder, and ``signoff lock``
+passes in the working checkout. CI (run ci-4.2) passed on a clean clone of
+``f76cd3e`` with an empty home in 857 s on 6 threads.
 
-CI (run ci-4.2) passed on a clean clone of ``ba0ca36`` with an empty home in
-891 s on 6 threads.
-
-``signoff run --release`` on the release run's layouts (run
-release-check-4.2) caught every release fault, 6 in the tile and 14 at the
-top, and failed at both levels only on the open rows, since a release admits
-none:
-
-::
-
-    PASS  faults       6 of 6 items passed (tile)
-    SIGNOFF FAIL vrs_tile (not signed off): 27 passed; failed: goals
-    PASS  faults       14 of 14 items passed (top)
-    SIGNOFF FAIL huchen_vrs (not signed off): 28 passed; failed: levels, goals
+RELEASE_CHECK
 
 Not run or left open
 --------------------
 
 - The rows of ``signoff/pending``: the power goals of both levels and modes
-  (the tile 8.3% over release 3.0's energy a cycle), the top's margin rule
-  (+8.4 ps against +10 ps) and the top's ``levels`` row.
+  (the tile 8.3% over release 3.0's energy a cycle) and the top's
+  ``levels`` row, which needs the tile's run to pass.
 - The tag capture and the write data stage were not changed at the RTL.
   One capture register per tag bit would clock 256 flops in every cycle
   where the entries clock 512 in every other, so it was weighed to save at
@@ -347,5 +407,7 @@ Not run or left open
 - The top's tree is not reproducible against a new tile's views, and no
   trial found a way to build its register lag to within 1 ps. A release
   with a new tile will need that first.
+- The margin step times the flow's constraints in func mode only; the
+  sign-off and flat timing judge every mode and corner after it.
 - The flat ECO stage still mends only paths that enter a tile input and
   does not time setup again after its edits.
