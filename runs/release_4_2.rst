@@ -388,7 +388,18 @@ applicable in a clone outside the project's folder, and ``signoff lock``
 passes in the working checkout. CI (run ci-4.2) passed on a clean clone of
 ``f76cd3e`` with an empty home in 857 s on 6 threads.
 
-RELEASE_CHECK
+``signoff run --release`` on release-4.2's layouts (run
+release-check-4.2) caught every release fault, 6 in the tile and 14 at the
+top, and failed at both levels only on the open rows, since a release admits
+none. The top's goals pass the margin rule now, and fail only on power:
+
+::
+
+    PASS  faults       6 of 6 items passed (tile)
+    SIGNOFF FAIL vrs_tile (not signed off): 27 passed; failed: goals
+    FAIL  goals        5 of 6 items passed (top: power)
+    PASS  faults       14 of 14 items passed (top)
+    SIGNOFF FAIL huchen_vrs (not signed off): 28 passed; failed: levels, goals
 
 Not run or left open
 --------------------
