@@ -141,8 +141,8 @@ flow from synthesis in a scratch clone (2 to 3 minutes) and was judged by
 the sign-off's power and slack checks (``signoff run --only power,slack``)
 and by own timing of its tile-buffer ports. A trial whose tile held promise
 was taken through the top's flow with that tile's views and judged by the
-top's sign-off power and slack and by ``make own-flat``. Figures are sign-
-off figures unless marked as own timing (flow parasitics).
+top's sign-off power and slack and by ``make own-flat``. Figures are
+sign-off figures unless marked as own timing (flow parasitics).
 
 Power trials of the tile, against release 4.1's 7.829 mW, +12.8 ps of setup
 and +8.1 ps of hold:
