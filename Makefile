@@ -175,7 +175,7 @@ vrs_tile-signoff: $(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds
 # activity from the peak workload on the RTL. The clock gate's cell model is
 # the kit's.
 KIT_CELL_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-WORKLOAD_ARGS := +test=workload +period_ns=0.909
+WORKLOAD_ARGS := +test=workload
 $(call stamp,build/workload/vcd.inputs,$(TOP_RTL) tb/huchen_vrs_tb.sv,$(WORKLOAD_ARGS))
 
 $(WORKLOAD_VCD): build/workload/vcd.inputs

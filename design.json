@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -50,7 +50,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.909",
+      "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=pairs",

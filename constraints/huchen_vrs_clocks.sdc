@@ -2,8 +2,8 @@
 
 source constraints/huchen_vrs_procs.sdc
 
-# Core clock, 1.1 GHz
-set core_period 909
+# Core clock, 1.0 GHz
+set core_period 1000
 create_clock -name clk -period $core_period [get_ports clk]
 
 # Define axi_clk on the AXI gate's output. The gate passes the core edges that

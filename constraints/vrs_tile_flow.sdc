@@ -1,10 +1,10 @@
 # vrs_tile constraints for synthesis and layout
 
-set clock_period 909
+set clock_period 1000
 source constraints/vrs_tile_clock.sdc
 
-set budget(tbuf) 690
-set budget(shader) 600
+set budget(tbuf) 700
+set budget(shader) 750
 set budget(top) 500
 set budget(scan) [expr {0.4 * $clock_period}]
 source constraints/vrs_tile_ports.sdc

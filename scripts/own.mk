@@ -177,7 +177,7 @@ COMPARE_PATHS ?= 6 tbuf_rd_data* 7 tbuf_wr_credit
 
 # Power of each level broken down by cell class, unit and clock, from the
 # sign-off's power runs; POWER_PERIOD is the workload's clock period in ns
-POWER_PERIOD ?= 0.909
+POWER_PERIOD ?= 1.0
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(OWN)/power

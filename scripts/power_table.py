@@ -79,7 +79,7 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the level")
     parser.add_argument("--level", required=True)
     parser.add_argument("--block-lef", help="LEF of a hardened block placed in this level")
-    parser.add_argument("--period", type=float, default=0.909, help="clock period in ns of the workload")
+    parser.add_argument("--period", type=float, default=1.0, help="clock period in ns of the workload")
     parser.add_argument("--json", help="write the tables here too")
     arguments = parser.parse_args()
 

@@ -301,7 +301,7 @@ release = true
 [[fault]]
 name = "write_address_clock_inverted"
 patch = "tests/cases/faults/write_address_clock_inverted.patch"
-fails = "bench:run/test=workload,period_ns=0.909"
+fails = "bench:run/test=workload"
 release = true
 
 # The read pointer of release 1.0's survivor, proved clear after a minimum
@@ -313,11 +313,10 @@ command = "make proof-fetch-reset"
 says = "FAIL proof"
 release = true
 
-# Release 4.0: energy per cycle no higher than release 3.0's, 1.1 times its
-# 60.06 mW at the functional peak workload
+# Release 5.0: power no higher than release 3.0's goal
 [[goal]]
 figure = "power_mw"
-max = 66.07
+max = 61.1
 
 # Margin rule: 10 ps of setup at SS in the sign-off's own report
 [[goal]]

@@ -34,14 +34,14 @@ reason = "scan chains are stitched after placement"
 [[timing.port]]
 name = ["tbuf*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.69]
-output_ns = [0.0, 0.69]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = ["shd*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["blk_*", "evt_*", "rst_n"]
@@ -98,7 +98,7 @@ release = true
 [[fault]]
 name = "write_banks_ungated"
 patch = "tests/cases/faults/write_banks_ungated.patch"
-fails = "bench:run/test=workload,period_ns=0.909"
+fails = "bench:run/test=workload"
 release = true
 
 [[fault]]
@@ -107,11 +107,10 @@ patch = "tests/cases/faults/write_address_ungated.patch"
 fails = "bench:run/test=pairs"
 release = true
 
-# Release 4.0: energy per cycle no higher than release 3.0's, 1.1 times its
-# 6.573 mW at the functional peak workload
+# Release 5.0: power no higher than release 3.0's goal
 [[goal]]
 figure = "power_mw"
-max = 7.23
+max = 6.73
 
 # Margin rule: 10 ps of setup at SS in the sign-off's own report
 [[goal]]
