@@ -15,15 +15,6 @@ foreach corner $corners {
 puts [setup_summary "Routed"]
 puts [hold_summary "Routed"]
 
-# Move the output registers, their inverters and port buffers, and the tag
-# capture flops to SLVT, before the repair below sees the timing. The flavours
-# share one layout, so no wire moves, and repair on placed wires had taken
-# them back to slower flavours where the tile's own budget allowed it.
-puts "ECO: [use_slvt [output_stage_cells]] output stage cells moved to SLVT"
-puts "ECO: [use_slvt [get_cells u_tag_capture.entry_tags*]] tag capture flops moved to SLVT"
-puts [setup_summary "SLVT"]
-puts [hold_summary "SLVT"]
-
 # Note each cell's master, to find what the round adds or resizes
 set block [ord::get_db_block]
 set before [dict create]

@@ -30,18 +30,16 @@ set supply_pin_layer M6
 
 # Clock tree and repair. The tree is balanced to 10 ps, because each tag bit
 # feeds a flop behind each of two pixel gates and one hold cell must serve
-# both: at 30 ps the tag inputs kept under 4 ps of setup. Hold keeps 10 ps in
-# hand for flat timing, which takes 9.1 ps of it at the tile-buffer inputs
-# (Specification, section Timing). The sign-off's extraction takes about
-# 3 ps more, and the top's flat ECO stage covers that on the credit inputs,
-# since a 13 ps target would slow all 256 tags. The ECO round lets 1 ps go
-# before it reroutes. Setup repair keeps 20 ps, since the flow's
-# parasitics read about 10 ps better than the sign-off's extraction and the
-# margin rule asks 10 ps more.
+# both. Hold keeps 6 ps in hand for flat timing at the top, which reads up
+# to 5 ps less hold at the tags than the tile alone (Specification, section
+# Timing), and the top's flat ECO stage mends a credit input that needs
+# more. The ECO round lets 1 ps go before it reroutes. Setup repair keeps
+# 20 ps, the margin rule's 10 ps and 10 ps for the spread between the
+# flow's parasitics and the sign-off's extraction.
 set clock_skew 10
 set setup_margin 20
-set hold_margin 10
-set eco_hold_margin 9
+set hold_margin 6
+set eco_hold_margin 5
 set hold_buffer_limit 8
 set slvt_limit 35
 
