@@ -7,6 +7,9 @@ set mode $::env(FLAT_MODE)
 # takes the SS delays up to its gate and hides hold misses
 set corners [list $::env(FLAT_CORNER)]
 set skew_limit 30
+
+# Least setup slack, the margin rule's 10 ps at SS and 0 at FF
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}]
 set untimed_ports [expr {[info exists ::env(FLAT_UNTIMED_PORTS)] ? $::env(FLAT_UNTIMED_PORTS) : "clk rst_n axi_rst_n test_mode scan_en"}]
 set inputs [list \
   top_netlist $::env(FLAT_TOP_NETLIST) \
@@ -109,7 +112,8 @@ foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
   set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-  verdict flat:$mode:$corner:setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps" $setup]
+  verdict flat:$mode:$corner:setup [expr {$setup >= $setup_margin}] \
+    [format "worst setup slack %.1f ps, %.1f ps needed" $setup $setup_margin]
   verdict flat:$mode:$corner:hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
 }
 

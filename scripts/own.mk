@@ -18,6 +18,7 @@ OWN_SIGNOFF ?= build/signoff
 OWN_DESIGN ?= design.json
 OWN_MODES ?= func capture shift
 OWN_CORNERS ?= SS FF
+OWN_SETUP_MARGIN ?= 10
 OWN_STEPS := own-scan own-reset own-chains own-cell-mix own-ir own-flat own-gates own-block-power
 
 .PHONY: own-checks $(OWN_STEPS) own-scan-mutant own-estimate-spef gate-mutants decode-sweep decode-sweep-no-op
@@ -117,7 +118,9 @@ own-flat:
 	mkdir -p $(OWN)/flat; failed=0; \
 	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 	  log=$(OWN)/flat/$${mode}_$$corner.log; \
-	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	  if [ $$corner = SS ]; then margin=$(OWN_SETUP_MARGIN); else margin=0; fi; \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SETUP_MARGIN=$$margin \
+	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
 	    FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_TILE_SPEF=$(OWN_TILE_SPEF) \
 	    $(call timer,scripts/flat_timing.tcl) > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|Flat timing)' $$log || { echo "FAIL flat:$$mode:$$corner: no result, see $$log"; failed=1; }; \

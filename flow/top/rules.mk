@@ -78,6 +78,23 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/stream.inputs
 $(TOP)/final.spef: $(TOP)/final.odb flow/views/extract.tcl
 	env FLOW=top CORNER=SS SPEF=$@ $(call layout,flow/views/extract.tcl) 2>&1 | tee $(TOP)/final_extract.log
 
+# Flat setup of the final stage at SS in every mode, on the flow's
+# extraction, so that the flat ECO's hold cells are timed again; it fails
+# below the margin rule
+TOP_FLAT_SETUP_MARGIN ?= 10
+$(TOP)/flat_setup.passed: $(TOP)/final.spef $(TOP_TILE)/final.v $(TOP_TILE)/final.spef scripts/flat_timing.tcl
+	rm -f $@
+	for mode in func capture shift; do \
+	  env FLAT_MODE=$$mode FLAT_CORNER=SS FLAT_SETUP_MARGIN=$(TOP_FLAT_SETUP_MARGIN) \
+	    FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
+	    FLAT_TILE_NETLIST=$(TOP_TILE)/final.v FLAT_TILE_SPEF=$(TOP_TILE)/final.spef \
+	    $(call timer,scripts/flat_timing.tcl) > $(TOP)/flat_setup_$$mode.log 2>&1 || true; \
+	  grep -E '^(PASS|FAIL) flat:'"$$mode"':SS:setup' $(TOP)/flat_setup_$$mode.log \
+	    || { echo "FAIL flat setup: no result for $$mode, see $(TOP)/flat_setup_$$mode.log"; exit 1; }; \
+	done
+	! grep -h '^FAIL flat:[a-z]*:SS:setup' $(TOP)/flat_setup_*.log
+	touch $@
+
 # Reports, one for each stage and mode
 $(TOP)/place_%.rpt: $(TOP)/place.odb $(TOP)/report.inputs
 	env STAGE=place MODE=$* $(call layout,flow/top/report.tcl) 2>&1 | tee $(TOP)/place_$*.log
@@ -126,7 +143,7 @@ huchen_vrs-bumps: $(TOP)/power_sources.toml
 huchen_vrs-image: $(TOP)/place.png
 huchen_vrs-route: $(TOP)/route.odb
 huchen_vrs-eco: $(TOP)/final.odb
-huchen_vrs-finish: $(TOP)/final.gds $(TOP)/final.png $(TOP)/final.spef
+huchen_vrs-finish: $(TOP)/final.gds $(TOP)/final.png $(TOP)/final.spef $(TOP)/flat_setup.passed
 
 clean-huchen_vrs:
 	rm -rf $(TOP)
