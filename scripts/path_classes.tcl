@@ -110,6 +110,8 @@ switch $level {
   vrs_tile {
     class internal -from $clock_pins -to $data_pins
     class tbuf_in -from [ports tbuf_* input]
+    class tags_in -from [get_ports tbuf_rd_data*]
+    class credit_in -from [get_ports tbuf_wr_credit]
     class tbuf_out -to [ports tbuf_* output]
     class shader_in -from [ports shd_* input]
     class shader_out -to [ports shd_* output]
@@ -135,6 +137,8 @@ switch $level {
     class internal -from $clock_pins -to $data_pins
     foreach tile {0 1 2 3 4 5 6 7} {
       class tbuf${tile}_in -from [ports tbuf${tile}_* input]
+      class tags${tile}_in -from [get_ports tbuf${tile}_rd_data*]
+      class credit${tile}_in -from [get_ports tbuf${tile}_wr_credit]
       class tbuf${tile}_out -to [ports tbuf${tile}_* output]
       class shd${tile}_in -from [ports shd${tile}_* input]
       class shd${tile}_out -to [ports shd${tile}_* output]
