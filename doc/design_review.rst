@@ -18,7 +18,8 @@ R-48 to R-58 from the review of the plan of release 4.0, the 1.1 GHz grade,
 before its first RTL change, and R-59 to R-65 from the review of release
 4.1's change to the top's clock tree and flow, before its release run. The
 last item of that review's report was cut off and is not recorded. R-66 to
-R-72 come from the review of release 4.1, which opened release 4.2.
+R-72 come from the review of release 4.1, which opened release 4.2, and
+R-73 to R-77 from the review of release 4.2, which opened release 5.0.
 
 .. list-table::
    :header-rows: 1
@@ -708,3 +709,56 @@ numbering continues from the table above.
        and at tile 5's outputs in the common clock path credited back
        (18 ps). Every class keeps over 20 ps on the sign-off's parasitics.
      - Run trace-4.2 (Release 4.2 record); ``make own-flat``
+   * - R-73
+     - The grade's power goals stay missed after their attempts, and the one
+       structural change named, one capture register per tag bit, was
+       weighed to save at most the hold cells' second load.
+     - Medium
+     - The grade's rows belong to its configuration and leave
+       ``signoff/pending`` with it. Release 5.0 returns to 1.0 GHz and
+       release 3.0's goals, and the README's releases table and the Release
+       4.2 record keep the grade's open rows.
+     - ``README.rst``; Release 5.0 record
+   * - R-74
+     - The top's tree is not reproducible against a new tile's views. Its
+       register lag missed by up to 8 ps in release 4.2's trials, and
+       release 5.0 rebuilds the tile.
+     - Medium
+     - The lag was tried at -6, 0, +3, +6 and +10 ps against the new tile's
+       views and chosen by the tree's result (+3 ps: 135 top hold cells at
+       the tags, against 1,221 at -6 ps). The tiles' registers come -3.8 to
+       +9.3 ps off the top's at FF. The flat ECO stage answers the rest and
+       finds no tile input under 1 ps of flat hold; a tree within 1 ps of an
+       aimed offset was not found.
+     - Runs top-5.0-0 to top-5.0-4 (Release 5.0 record); ``make own-flat``
+   * - R-75
+     - The flat ECO stage does not time setup again after its edits, and the
+       margin step times func constraints only.
+     - Medium
+     - The final top is timed flat at SS in every mode after the stage, which
+       fails below 10 ps of setup; it failed as it must with a 1,000 ps
+       margin. The margin step keeps func: capture has the same clocks and
+       no ``test_mode`` logic on a path into a tile input, and shift runs at
+       5 ns (Specification, section Release 5.0).
+     - ``build/huchen_vrs/flat_setup.passed``; run flat-setup-fault-5.0
+   * - R-76
+     - Release 3.0's flat setup stood at +3.4 ps on a crossing shader path,
+       and at the grade the shader classes of tiles 1, 2, 5 and 6 ran
+       through more repeaters with clocks moved at both ends.
+     - Medium
+     - The crossing nets stay on M6 and M7 and the top's share of the shader
+       budget is 300 ps of the 520 ps inside. Their classes keep +43.7 to
+       +74.4 ps of flat setup at SS, and every class over +37 ps.
+     - Run classes-5.0; ``make own-flat``
+   * - R-77
+     - The grade's RTL changes and flow settings were chosen for 0.909 ns
+       and, carried to 1.0 GHz unweighed, spend power that the clock does
+       not need.
+     - Medium
+     - Each was measured at 1.0 ns on a routed tile or top: the SLVT port
+       registers are reverted (-0.39 mW a tile), the tile's hold margin is
+       6 ps (-0.04 mW), the top's lag +3 ps (-0.29 mW of the top's own);
+       the entry flag copies, the credit count, the 10 ps tree and the
+       20 ps setup margin are kept with their figures.
+     - Runs tile-5.0-0 to tile-5.0-5, top-5.0-0 to top-5.0-5 (Specification,
+       section Release 5.0)

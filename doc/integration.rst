@@ -384,38 +384,34 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 1.8%, and the two add. Both limits hold for the functional peak workload and
 for shift with random scan data.
 
-Release 4.1 draws the power below at 0.909 ns, at TT with the workload's
-own activity (run release-4.1), and release 4.2 the same to 0.01 mW
-(record-4.2). Size the chip's grid and supply for 1.25 times
-the functional figure, the limit's own factor. At a slower clock the
-dynamic part scales with the clock's rate.
+Release 5.0 draws the power below at 1.0 ns, at TT with the workload's own
+activity (run record-5.0). Size the chip's grid and supply for 1.25 times the
+functional figure, the limit's own factor. At a slower clock the dynamic
+part scales with the clock's rate.
 
 ================================  ==========  ==========  ============
 Figure                            Tile        Top's own   Block
 ================================  ==========  ==========  ============
-Functional peak workload          7.83 mW     8.02 mW     70.6 mW
-Shift, random scan data           5.33 mW     1.54 mW     44.2 mW
-Current at 0.7 V, functional      11.2 mA     11.5 mA     100.9 mA
-Current at 0.7 V, 1.25 times      14.0 mA     14.3 mA     126.2 mA
-Static drop, functional           0.49%       0.94%       1.43% summed
-Static drop, shift                0.14%       0.56%       0.71% summed
+Functional peak workload          6.67 mW     7.57 mW     60.9 mW
+Shift, random scan data           5.08 mW     1.44 mW     42.1 mW
+Current at 0.7 V, functional      9.5 mA      10.8 mA     87.0 mA
+Current at 0.7 V, 1.25 times      11.9 mA     13.5 mA     108.8 mA
+Static drop, functional           0.52%       0.90%       1.42% summed
+Static drop, shift                0.14%       0.48%       0.62% summed
 ================================  ==========  ==========  ============
 
-Release 3.0 drew 60.1 mW in all at 1 GHz, 6.57 mW a tile. The energy of a
-cycle is about 8% higher at the grade, which the Release 4.0 record details,
-and the power goals stand open. Release 4.0 drew 70.8 mW in all, its top
-8.19 mW. The block's shift figure counts each tile at
-its own shift power.
+The block's shift figure counts each tile at its own shift power. The 1.1 GHz
+grade of releases 4.0 to 4.2 drew 70.6 mW in all, 7.83 mW a tile.
 
 Clocks
 ------
 
-Release 4.0 is the 1.1 GHz grade. You can run ``clk`` at any period from
-0.909 ns up, with the AXI4-Lite clock at half of it, and the block behaves
-cycle for cycle as release 3.0 at every port. The port budgets below are
-absolute, so they hold at any slower clock. The timing models of each mode
-(Views) are written from constraints at 0.909 ns in func and capture, and at
-1.25 ns and the four 5 ns group clocks in shift.
+``clk`` runs at 1.0 ns. You can run it at any slower period, with the
+AXI4-Lite clock at half of it, and the block behaves cycle for cycle the same
+at every port. The port budgets below are absolute, so they hold at any
+slower clock. The timing models of each mode (Views) are written from
+constraints at 1.0 ns in func and capture, and at 1.25 ns and the four 5 ns
+group clocks in shift.
 
 ``clk`` is the only clock input. Drive ``axi_clk_en`` high in every other
 core cycle, from the clock controller that defines the AXI4-Lite
@@ -502,6 +498,6 @@ To load or unload the chains:
 
 In capture (``test_mode`` high, ``scan_en`` low) every group is clocked on
 every core edge. Drive ``axi_clk_en`` as in normal use, high in every other
-core cycle, because the AXI4-Lite registers are timed at 1.818 ns in capture too.
+core cycle, because the AXI4-Lite registers are timed at 2.0 ns in capture too.
 The reset synchronizers are bypassed in ``test_mode``, so ``rst_n`` and
 ``axi_rst_n`` act at the next edge.

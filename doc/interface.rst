@@ -25,7 +25,7 @@ Resolver tile ``n``
   column is ``n``, so it owns blocks ``n, n+8, ..., n+56`` of each screen tile.
 
 Core cycle
-  One period of ``clk`` (0.909 ns at the 1.1 GHz grade). Cycle ``t`` is the time between rising edges
+  One period of ``clk`` (1.0 ns). Cycle ``t`` is the time between rising edges
   ``t`` and ``t+1``. A signal "in cycle t" is sampled at edge ``t+1``.
 
 AXI edge
@@ -241,7 +241,7 @@ Clocks, modes and resets
 =================  ==================================================
 Port               Use
 =================  ==================================================
-``clk``            Core clock, 0.909 ns; 1.25 ns in shift mode
+``clk``            Core clock, 1.0 ns; 1.25 ns in shift mode
 ``rst_n``          Core reset, active low, asynchronous to ``clk``
 ``axi_clk_en``     High in the core cycle that ends on each AXI edge;
                    toggles every cycle in normal use
@@ -285,7 +285,7 @@ logic at the next edge and the tiles through their two reset registers, and
 ``axi_rst_n`` acts at the next AXI edge.
 
 At-speed capture patterns must drive ``axi_clk_en`` as in normal use, high in
-every other core cycle, because the AXI4-Lite registers are timed at 1.818 ns
+every other core cycle, because the AXI4-Lite registers are timed at 2.0 ns
 in capture mode too.
 
 Integration rules

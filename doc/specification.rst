@@ -7,7 +7,7 @@ of a 32x32 screen tile it reads the 16 primitive tags, groups equal tags inside
 each coarse footprint, sends one shade request per group and writes each
 returned color to every pixel of its group. Eight identical resolver tiles do
 the work, and the top deals blocks to them. The block is built in ASAP7 for
-1.1 GHz at the SS corner (0.63 V, 100 C), with about 190,000 placed cells and
+1.0 GHz at the SS corner (0.63 V, 100 C), with about 190,000 placed cells and
 no macros.
 
 The ports, registers, layouts and collision rules are given in the Interface
@@ -220,7 +220,7 @@ gate, so there is no clock mux.
 Mode       ``test_mode``,        Clocks in the constraints
            ``scan_en``
 =========  ====================  =============================================
-func       0, 0                  ``clk`` 0.909 ns; ``axi_clk`` 1.818 ns, generated
+func       0, 0                  ``clk`` 1.0 ns; ``axi_clk`` 2.0 ns, generated
                                  on the AXI gate, edges 1 2 5
 capture    1, 0                  as func, every group clocked on every edge
 shift      1, 1                  ``clk`` 1.25 ns; ``shift_clk0`` to
@@ -244,13 +244,14 @@ Clock trees
 Each level builds its own tree from SLVT buffers, and the top's tree takes
 each tile's clock pin as a sink that carries the tile's latency of about
 150 ps at SS. Both trees are balanced to 10 ps. The top's own registers are
-built at that balance, with no lag, so that the top's mean arrival, from
-which its constraints count the tile-buffer ports, is the tiles' own. A tile
-clocked late against it would need a hold cell at the top on each of its 256
-tag inputs, and one clocked early would need them on its outputs. Inside the
-tile, each tag bit feeds two capture flops behind the gates of its pixel in
-the two entries, so the two gates must arrive together for one hold cell to
-serve both flops.
+built 3 ps after that balance at FF, which is the value whose tree needed
+the fewest hold cells at the tiles' tag inputs (section Release 5.0 below).
+A tile clocked late against the top's mean arrival, from which the top's
+constraints count the tile-buffer ports, needs a hold cell at the top on
+each of its 256 tag inputs, and one clocked early needs them on its outputs.
+Inside the tile, each tag bit feeds two capture flops behind the gates of its
+pixel in the two entries, so the two gates must arrive together for one hold
+cell to serve both flops.
 
 Every tree net above the leaf level (a net that drives tree cells, clock
 gates or a tile's clock pin, and no register) is routed with twice each
@@ -287,56 +288,60 @@ RTL of these registers (Verification, section Survivors of release 3.0).
 Timing
 ------
 
-Release 4.0 is the 1.1 GHz speed grade. ``clk`` runs at 0.909 ns in func and
-capture at SS, and ``axi_clk`` at 1.818 ns, still ``clk`` through the AXI
-gate. Shift keeps 1.25 ns and the four 5 ns group clocks. At every port the
-block behaves cycle for cycle as release 3.0, so the faster grade comes from
-logic moved within a cycle, cell choice, placement, clock arrival and
-routing, never from a cycle added between ports.
+``clk`` runs at 1.0 ns in func and capture at SS, and ``axi_clk`` at 2.0 ns,
+``clk`` through the AXI gate. Shift runs ``clk`` at 1.25 ns and the four 5 ns
+group clocks. Releases 4.0 to 4.2 were a 1.1 GHz speed grade at 0.909 ns.
+Release 5.0 returns to the requirement's clock and keeps the grade's methods
+(flat timing with its ECO stage, the top's register lag, the tile's hold
+budget by input class), with every value derived again at 1.0 ns. The
+sections Release 4.1 and Release 4.2 below keep the grade's derivations,
+which no longer set the flow's values.
 
 Margins
 ~~~~~~~
 
 Setup must keep at least +10 ps at SS at each level in the sign-off's report,
-because the flow's parasitics and the sign-off's extraction differ by about
-that much and an ECO round needs room. Flat timing of both levels, which
-applies the 5% derates to the clock paths as well, must be at or above 0 in
-every mode and corner. Hold must be met at SS and FF at each level. The
-tile keeps 10 ps of hold in hand in the flow for flat timing (derived in
-section Release 4.1 below) and the top 1 ps.
+and in flat timing of both levels in every mode, because the flow's
+parasitics and the sign-off's extraction differ by about that much and an
+ECO round needs room. Flat timing, which applies the 5% derates to the clock
+paths of both levels together, must also keep hold at or above 0 in every
+mode and corner. Hold must be met at SS and FF at each level. The tile keeps
+6 ps of hold in hand in the flow and the top 1 ps (section Release 5.0
+below).
 
 Port budgets
 ~~~~~~~~~~~~
 
 The requirement gives each interface a delay outside the block. The remainder
-of the 0.909 ns cycle, less 30 ps of uncertainty, is what the block has
-inside. The budgets outside are absolute, so each port path lost 91 ps
-inside the block from release 3.0.
+of the 1.0 ns cycle, less 30 ps of uncertainty, is what the block has
+inside.
 
 ==============  ========  ========  =====================================
 Interface       Outside   Inside    Split inside the block
 ==============  ========  ========  =====================================
-Tile buffer     650 ps    229 ps    40 ps at the top (port buffer and a
-                                    strip of at most 12 um), 189 ps in
+Tile buffer     650 ps    320 ps    50 ps at the top (port buffer and a
+                                    strip of at most 12 um), 270 ps in
                                     the tile
-Shader          450 ps    429 ps    150 ps at the top (the nets of tiles
+Shader          450 ps    520 ps    300 ps at the top (the nets of tiles
                                     1, 2, 5 and 6 cross a neighbouring
-                                    tile), 279 ps in the tile
-Descriptor      500 ps    379 ps    top only
-AXI4-Lite       900 ps    888 ps    of the 1.818 ns ``axi_clk``
-Scan            364 ps    515 ps    40% of the core period in func and
+                                    tile), 220 ps in the tile
+Descriptor      500 ps    470 ps    top only
+AXI4-Lite       900 ps    1,070 ps  of the 2.0 ns ``axi_clk``
+Scan            400 ps    570 ps    40% of the core period in func and
                                     capture
 Scan, shift     2,000 ps  2,970 ps  40% of the 5 ns shift period
 ==============  ========  ========  =====================================
 
-The tile is therefore constrained with 690 ps outside on its tile-buffer
-ports and 600 ps on its shader ports, and with 0 ps as the least delay
-outside on every input. Hold on a tile's inputs is fixed inside the tile,
-once, so the top puts almost no hold cell on a tag. That holds only while
-the top's registers arrive close to the tiles' registers at both corners
-(section Release 4.1 below). The ports between the
+The tile is therefore constrained with 700 ps outside on its tile-buffer
+ports and 750 ps on its shader ports, and with 0 ps as the least delay
+outside on every input. The top's shader share covers the crossing nets,
+which took 272 ps in release 4.2. A tile's shader output stage (flop,
+inverter and port buffer, RVT) takes about 200 ps from the mean arrival.
+Hold on a tile's inputs is fixed inside the tile, once, and the top keeps
+few hold cells on a tag only while the top's registers arrive close to the
+tiles' registers at FF (section Release 5.0 below). The ports between the
 top's logic and a tile are registered at both ends and get 500 ps on each
-side, which leaves a tile 379 ps for the wire from its pin to its register.
+side, which leaves a tile 470 ps for the wire from its pin to its register.
 Every port register stands within 30 ps of the mean clock arrival. The
 tile's tree has a latency of about 150 ps at SS and is balanced to 10 ps,
 and the top's tree balances each tile's clock pin with that latency from
@@ -345,60 +350,151 @@ the tile's timing view, to 10 ps.
 Paths by class
 ~~~~~~~~~~~~~~
 
-Release 3.0's layouts, timed at 0.909 ns, missed setup in the classes below
-(Release 4.0 record, section The gap before any change). Each class has the
-budget that the grade leaves it and the fix that answers it.
+Each class has the budget that 1.0 ns leaves it and the design that meets
+it. The last column is release 5.0's flat setup at SS in func on the
+sign-off's parasitics (run classes-5.0).
 
-====================  ==========  ===========================================
-Class                 Budget      Fix
-====================  ==========  ===========================================
-Tile internal         879 ps      Each pixel's tags are selected from the two
-                                  tag entries by a copy of the entry flag of
-                                  its own (16 flops toggled together), in
-                                  place of one flag that drove all 256
-                                  multiplexers through a buffer tree. Repair
-                                  at the grade does the rest.
-Tile tile-buffer      189 ps      The tags go straight into the capture
-inputs                            flops, as before, now SLVT. Each tag feeds
-                                  two flops behind two pixel gates, so the
-                                  tree is balanced to 10 ps to keep the two
-                                  gates together. The write-credit count
-                                  forms its next value with and without a
-                                  returned credit from the write alone, and
-                                  ``tbuf_wr_credit`` only picks one in front
-                                  of the register.
-Tile outputs          189 ps      Every output is driven from a flop through
-                                  an inverter and a port buffer. The output
-                                  registers, inverters and port buffers are
-                                  moved to SLVT on the routed tile, which
-                                  changes no wire.
-Tile shader ports     279 ps      As release 3.0.
-Top tile-buffer       40 ps       Port buffer alone. The top's registers
-ports                             stand 6 ps ahead of the tree's balance at
-                                  FF, and its hold repair keeps 1 ps in
-                                  hand. A hold cell before a tile input
-                                  under the margin rule takes its fastest
-                                  threshold that keeps 4 ps of hold.
-Top crossing shader   150 ps      The nets of tiles 1, 2, 5 and 6 are kept to
-nets                              M6 and M7, whose wider tracks have less
-                                  resistance than M4's, and repair places
-                                  their repeaters. Measured at 272 ps, over
-                                  the share, so the tile's SLVT output stage
-                                  (99 ps) carries the path, as flat timing
-                                  shows.
-Top internal,         879 ps,     Repair at the grade. The counters' carry
-descriptor and        379 ps,     and the read data select keep their form.
-AXI4-Lite             888 ps
-Flat timing           0 ps        The tile's hold repair keeps 10 ps and its
-                                  setup repair 20 ps in hand, for the clock
-                                  derate that flat timing applies across
-                                  both levels.
-====================  ==========  ===========================================
+====================  ==========  ===================================  ===========
+Class                 Budget      Design                               Flat setup
+====================  ==========  ===================================  ===========
+Tile internal         970 ps      Each pixel's tags are selected from  +37.0 ps
+                                  the two tag entries by a copy of     (every
+                                  the entry flag of its own (16 flops  internal
+                                  toggled together), in place of one   path)
+                                  flag that drove all 256
+                                  multiplexers through a buffer tree.
+Tile tile-buffer      270 ps      The tags go straight into RVT        +50.9 to
+inputs                            capture flops. Each tag feeds two    +73.7 ps
+                                  flops behind two pixel gates, so
+                                  the tree is balanced to 10 ps to
+                                  keep the two gates together. The
+                                  write-credit count forms its next
+                                  value with and without a returned
+                                  credit from the write alone, and
+                                  ``tbuf_wr_credit`` only picks one
+                                  in front of the register.
+Tile outputs          270 ps      Every output is driven from an RVT   +51.6 to
+                                  flop through an inverter and a port  +67.1 ps
+                                  buffer.
+Tile shader ports     220 ps      As the outputs, and inputs straight  +43.7 to
+                                  into flops.                          +286.2 ps
+Top tile-buffer       50 ps       Port buffer alone, in the strip      counted
+ports                             beside the tile's edge.              with the
+                                                                       tile's
+Top crossing shader   300 ps      The nets of tiles 1, 2, 5 and 6 are  +43.7 to
+nets                              kept to M6 and M7, whose wider       +74.4 ps
+                                  tracks have less resistance than
+                                  M4's, and repair places their
+                                  repeaters.
+Top internal,         970 ps,     Repair with 20 ps in hand. The       +37.0 ps
+descriptor and        470 ps,     counters' carry and the read data    internal,
+AXI4-Lite             1,070 ps    select keep their form.              +60.3 ps
+                                                                       at ports
+====================  ==========  ===================================  ===========
+
+Release 5.0
+~~~~~~~~~~~
+
+Release 5.0 takes release 4.2's RTL, floorplans, pins and flow to 1.0 ns and
+weighs each of the grade's changes there by its power and timing on the
+first routed builds (Release 5.0 record). Each row is kept or reverted for
+the reason given.
+
+====================================  =================================  =========
+Change of the grade                   Measured at 1.0 ns                 Decision
+====================================  =================================  =========
+Output stage and tag capture flops    Tile 7.097 mW with it, 6.707 mW    Reverted
+moved to SLVT on the routed tile      without; shift 5.374 and
+                                      5.109 mW; setup +31.7 and
+                                      +30.9 ps
+Tile hold margin of 10 ps             6 ps saves 0.040 mW a tile and     6 ps
+                                      0.027 mW in shift, and keeps
+                                      every input class's flat need
+                                      (below)
+Entry flag copies (RTL)               Release 3.0's single flag draws    Kept
+                                      0.029 mW more a tile and 0.034 mW
+                                      more in shift
+Credit count picked by the returned   No register added, not measured    Kept
+credit (RTL)                          alone
+Tile tree balanced to 10 ps           Tree and gates 1.763 mW against    Kept
+                                      release 3.0's 1.767 mW
+Setup repair keeps 20 ps              10 ps and 0 ps gave 6.676 and      Kept
+                                      6.728 mW, shift 5.503 and
+                                      5.488 mW, against 6.667 and
+                                      5.082 mW
+Top's registers 6 ps ahead of the     1,221 top hold cells at the tags   +3 ps
+tree's balance                        and 7.86 mW of the top's own
+                                      power; +3 ps took 135 and
+                                      7.57 mW
+Top's margin step on hold cells       Moves no cell at 1.0 ns            Kept
+Crossing shader nets on M6 and M7     Flat +43.7 to +74.4 ps             Kept
+Flat ECO stage                        Nothing to mend at 1.0 ns; now     Kept
+                                      timed again for setup
+====================================  =================================  =========
+
+The hold budget compares the tile's own hold with flat hold at each tile,
+both at FF in func on the sign-off's parasitics of release 5.0's layouts
+(run classes-5.0). A tile's need is the tile's figure less its flat
+figure.
+
+============  ==========  =================  ===============  ================
+Input         Tile alone  Flat, by tile      Need, by tile    Covered by
+============  ==========  =================  ===============  ================
+Tags          +7.6 ps     +5.4 to +12.3 ps   -4.7 to 2.2 ps   the tile, with
+                                                              5.4 ps to spare
+Write credit  +18.7 ps    +7.0 to +17.7 ps   1.0 to 11.7 ps   the tile, with
+                                                              7.0 ps to spare
+============  ==========  =================  ===============  ================
+
+The tile's flow keeps 6 ps, which its sign-off reads as +7.6 ps at the tags,
+so every input class keeps its need with over 5 ps to spare and the flat ECO
+stage had nothing to mend. The top's repair, though, counts a tag's hold
+from the mean arrival of the top's own registers through the tile's view,
+and there the tags lose what the tiles' clock pins lose against that mean.
+With the top's registers 6 ps ahead of the balance, as at the grade, the top
+put 1,221 hold cells in front of tags, which toggle in every cycle, and its
+hold cells drew 0.37 mW.
+
+The lag was therefore tried again on the first routed build. The tree
+builder does not build a lag as asked: the tiles' registers came -3.8 to
++9.3 ps off the top's mean at FF with a lag of +3 ps, and with -6 ps the
+mean offset was +2.9 ps, so the lag is chosen by the tree's result.
+
+========  =========================  ===========  ==========  ===========
+Lag       Tiles' registers against   Top hold     Top's own   Flat setup,
+          the top's at FF            cells at     power       flow
+                                     the tags
+========  =========================  ===========  ==========  ===========
+-6 ps     -4.8 to +8.9 ps            1,221        7.859 mW    +33.6 ps
+0 ps      -6.3 to +2.3 ps            n/a          n/a         -2.5 ps
++3 ps     -3.8 to +9.3 ps            135          7.569 mW    +26.8 ps
++6 ps     -7.0 to +6.3 ps            340          7.709 mW    +25.7 ps
++10 ps    -7.0 to +7.5 ps            1,493        7.926 mW    +22.8 ps
+========  =========================  ===========  ==========  ===========
+
+The lag of 0 ps missed flat setup at ``scan_out[7]``, whose 400 ps budget in
+func runs from tile 1 to the west edge. The top keeps +3 ps, the tree is not
+built again, and the rest is left to the flat ECO stage, which finds no
+tile input under 1 ps of flat hold. A tree built to an aimed offset within
+1 ps was not found at either release.
+
+The margin step of the top's ECO round times the func constraints only.
+Capture clocks every group on every edge at the same period, and no path
+into a tile input passes ``test_mode`` logic, so the step's paths are the
+same in capture. Shift runs at 5 ns. Flat setup after the flat ECO stage is
+timed at SS in every mode and must keep 10 ps.
+
+The crossing shader nets of tiles 1, 2, 5 and 6 run on M6 and M7 across the
+neighbouring tile. Repair places their repeaters, and the tree's common path
+to both ends is the top's root and spine trunk. Their classes keep +43.7 to
++74.4 ps of flat setup, so no further plan of repeater spacing is needed at
+1.0 ns.
 
 Release 4.1
 ~~~~~~~~~~~
 
-Release 4.1 keeps release 4.0's RTL, tile and top floorplan, and changes
+This section and the next are the 1.1 GHz grade's, at 0.909 ns. Release 4.1
+keeps release 4.0's RTL, tile and top floorplan, and changes
 only the top's clock tree and the end of its flow. Release 4.0 missed flat
 hold at the tiles' credit inputs and the margin rule at the top. Both came
 from the port budgets across the levels.
@@ -680,19 +776,16 @@ above. Release 3.0 keeps +57.1 ps of setup slack in the tile and
 +47.0 ps at the top, and flat timing +3.4 ps of setup and +1.8 ps of hold. Hold buffers stay under 8% of cell area
 and SLVT at most 35% of cells at each level.
 
-At the 1.1 GHz grade the goals are release 3.0's energy per cycle, 1.1 times
-its power: 7.23 mW a tile and 66.07 mW in all, 5.206 mW and 43.105 mW in
-shift. Release 4.1's tile draws 7.83 mW, 8.3% over, and its top's own cells
-8.02 mW, under their 8.22 mW. Broken down beside release 3.0 at the grade's
-rate (Release 4.2 record), the tile's excess of 0.60 mW lies in 1,153 SLVT
-flops on the tile-buffer and shader ports (+0.32 mW, the write data alone
-+0.16 mW), in hold cells, whose power is mostly on the tags (+0.15 mW), in the
-clock gates that the tree builder took to SLVT (+0.09 mW) and in logic and
-port buffers that repair sized up (+0.08 mW), less 0.05 mW in the tree. The
-first two follow from the 189 ps that the grade leaves inside the tile for a
-tile-buffer path. The attempts to take them out missed the margin rule or
-moved the cost into the clock tree or the top, so the goals stand unmet at the
-grade.
+Release 5.0 keeps release 3.0's goals at 1.0 GHz. Its tile draws 6.667 mW
+and 5.082 mW in shift, and the block 60.91 mW, of which 7.57 mW is the
+top's own, and 42.10 mW in shift (run record-5.0). Against release 3.0's
+tile, its clock gates draw 0.09 mW more, since the tree builder sizes them
+in SLVT, and its tree 0.10 mW less; the entry flag's copies add 0.03 mW, and
+repair and hold cells 0.08 mW. At the 1.1 GHz grade the goals were release
+3.0's energy per cycle, and release 4.2's tile drew 7.83 mW against 7.23 mW,
+8.3% over, mostly in SLVT port registers and hold cells that the grade's
+189 ps inside the tile for a tile-buffer path asked for (Release 4.2
+record).
 
 Power grid
 ----------

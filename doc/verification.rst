@@ -783,7 +783,9 @@ Release 4.0 RTL changes
 -----------------------
 
 Release 4.0 makes two changes to the RTL for the 1.1 GHz grade, and neither
-may move the function at a port by a single cycle. The block fetch drives 16
+may move the function at a port by a single cycle. Release 5.0 keeps both at
+1.0 GHz (Specification, section Release 5.0), so the proofs below still
+judge ``rtl/``. The block fetch drives 16
 copies of the tag entry flag (``tag_entry``), and the tag capture selects
 each pixel's 16 tag bits by its own copy, so that no single flop drives the
 select of all 256 bits. The writeback forms both next values of its write
