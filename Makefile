@@ -139,6 +139,23 @@ vrs_tile-check-spare-fault: $(TILE)/place.odb
 	test $$(grep -c '^FAIL spares:\(count\|places\)' $(SPARE_FAULT)/check.log) -eq 2
 	echo "Spare fault: the check failed as it must"
 
+# The same check with the floorplan's core widened to release 5.0's held core
+# of 269 rows of 1,345 sites, which starts below 54% and must fail
+START_FAULT := $(TILE)/start_fault
+vrs_tile-check-start-fault: $(TILE)/place.odb
+	mkdir -p $(START_FAULT)
+	awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( 74790 74790 ) ;"; next } \
+	  /^ROW / { rows++; $$8 = 1345; site = $$3; x = $$4; y = $$5; orient = $$6; print; next } \
+	  rows && !grown { for (; rows < 269; rows++) { y += 270; orient = orient == "N" ? "FS" : "N"; \
+	    printf "ROW ROW_%d %s %d %d %s DO 1345 BY 1 STEP 54 0 ;\n", rows, site, x, y, orient }; grown = 1 } \
+	  { print }' $(TILE)/floorplan.def > $(START_FAULT)/floorplan.def
+	if env CHECK_DEF=$(TILE)/place.def CHECK_START_DEF=$(START_FAULT)/floorplan.def $(OPENROAD) scripts/check_tile_floorplan.tcl > $(START_FAULT)/check.log 2>&1; then \
+	  echo "Start fault: the check passed the held core"; exit 1; fi
+	grep '^FAIL' $(START_FAULT)/check.log
+	test $$(grep -c '^FAIL' $(START_FAULT)/check.log) -eq 1
+	grep -q '^FAIL outline:start_utilization' $(START_FAULT)/check.log
+	echo "Start fault: the check failed as it must"
+
 # Placed netlist against the RTL
 $(TILE)/equiv/passed: $(TILE)/synth.v $(TILE)/place.odb $(TILE)/equiv.inputs
 	mkdir -p $(TILE)/equiv && rm -f $@
@@ -149,7 +166,7 @@ TILE_VIEWS := $(TILE)/vrs_tile.lef $(foreach corner,SS TT FF,$(TILE)/vrs_tile_$(
   $(TILE)/vrs_tile_tbuf_pins.txt $(TILE)/final.v
 
 .PHONY: vrs_tile vrs_tile-synth vrs_tile-floorplan vrs_tile-place vrs_tile-cts vrs_tile-route vrs_tile-eco
-.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv
+.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-equiv
 .PHONY: vrs_tile-signoff vrs_tile-estimate clean-vrs_tile
 vrs_tile: vrs_tile-place vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check
 vrs_tile-synth: $(TILE)/synth.v
@@ -195,7 +212,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check ci-function ci-early
-ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened proof-entry-copies proof-entry-copies-weakened proof-credit-count proof-credit-count-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-equiv ci-early huchen_vrs-check
+ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened proof-entry-copies proof-entry-copies-weakened proof-credit-count proof-credit-count-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-equiv ci-early huchen_vrs-check
 	@echo "ci: all steps passed"
 
 # Rerun the model's self-test and see that the committed cases are its own

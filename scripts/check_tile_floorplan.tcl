@@ -1,9 +1,11 @@
 # Tile floorplan and scan check
 
-# Targets of the specification's Floorplan and Scan sections. The placed
-# utilization may rise above the start by taps, port buffers and repair, up to
-# a ceiling that leaves room for the clock tree and routing.
+# Targets of the specification's Floorplan and Scan sections. The start may
+# lie up to half a point off 54%, since the core's side is a whole number of
+# rows. The placed utilization may rise above the start by taps, port buffers
+# and repair, up to a ceiling that leaves room for the clock tree and routing.
 set target(utilization) 0.54
+set target(utilization_tolerance) 0.005
 set target(placed_utilization) 0.70
 set target(top_layer) M6
 set target(supply_pin_layer) M6
@@ -54,7 +56,8 @@ proc layer_level {name} {
 
 # Read the flow's settings and the placed design
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/vrs_tile/place.def"}]
-puts "Checking $def against the tile's floorplan and scan targets"
+set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : [file join [file dirname $def] floorplan.def]}]
+puts "Checking $def and $start_def against the tile's floorplan and scan targets"
 source flow/tile/setup.tcl
 foreach file [kit_lef] {
   read_lef $file
@@ -63,8 +66,29 @@ read_def $def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Measure the starting utilization on the floorplan in a database of its own:
+# every cell but taps and fill, with the flops already swapped for their scan
+# twins, over the core
+set start_db [odb::dbDatabase_create]
+foreach file [kit_lef] {
+  odb::read_lef $start_db $file
+}
+set start_block [[odb::read_def [$start_db getTech] $start_def] getBlock]
+set start_area 0.0
+set start_cells 0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}} continue
+  set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr start_cells
+}
+set start_core [$start_block getCoreArea]
+set start [expr {$start_area / ([um [$start_core dx]] * [um [$start_core dy]])}]
+verdict outline:start_utilization [expr {$start_cells > 0 && abs($start - $target(utilization)) <= $target(utilization_tolerance)}] \
+  [format "%d cells of %.1f um2 in a %.3f x %.3f um core start at %.2f%%, target %.0f%%" \
+    $start_cells $start_area [um [$start_core dx]] [um [$start_core dy]] [expr {100 * $start}] [expr {100 * $target(utilization)}]]
+
 # Compare the flow's settings with the targets
-verdict settings:utilization [expr {abs($utilization - $target(utilization)) < 1e-6}] "flow starts at $utilization"
 set top_signal [lindex [split $signal_layers -] end]
 set top_clock [lindex [split $clock_layers -] end]
 verdict settings:routing_layers \

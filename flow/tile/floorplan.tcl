@@ -6,12 +6,13 @@ read_kit $corner
 read_verilog $build/synth.v
 link_design $design
 
-# Draw the held square core, and report the utilization that it starts at,
-# counting every flop as its scan twin
+# Size the square core for the starting utilization, counting every flop as
+# its scan twin
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set row_height 0.27
 set cell_area [scan_cell_area]
-set side $core_side
+set side [expr {$row_height * ceil(sqrt($cell_area / $utilization) / $row_height - 1e-6)}]
+set side [expr {round($side * $dbu) / double($dbu)}]
 set die [expr {$side + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die $die] \

@@ -14,11 +14,9 @@ set corner SS
 set hold_corners {SS FF}
 set dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Floorplan: the square core of release 2.0, sized for 54% starting
-# utilization at its synthesis, is held so that the tile's views keep their
-# pins where the top and the chip expect them
+# Floorplan: a square core at 54% starting utilization, its side rounded up
+# to whole rows
 set utilization 0.54
-set core_side 72.63
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
