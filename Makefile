@@ -156,6 +156,24 @@ vrs_tile-check-start-fault: $(TILE)/place.odb
 	grep -q '^FAIL outline:start_utilization' $(START_FAULT)/check.log
 	echo "Start fault: the check failed as it must"
 
+# The cell-mix check on a copy of the placed tile with two delay cells added,
+# one under the name that the top's flat ECO stage gives and one under
+# another name, which it must count as two hold buffers
+HOLD_COUNT := $(TILE)/hold_count
+vrs_tile-check-hold-count: $(TILE)/place.odb
+	mkdir -p $(HOLD_COUNT)
+	awk '/^COMPONENTS / { print "COMPONENTS " $$2 + 2 " ;"; \
+	    print "- hold_flat HB1xp67_ASAP7_75t_SL + PLACED ( 1080 1080 ) N ;"; \
+	    print "- eco_delay HB2xp67_ASAP7_75t_R + PLACED ( 1080 1350 ) FS ;"; next } { print }' \
+	  $(TILE)/place.def > $(HOLD_COUNT)/place.def
+	python3 scripts/check_cell_mix.py --def $(TILE)/place.def --level tile > $(HOLD_COUNT)/before.log
+	python3 scripts/check_cell_mix.py --def $(HOLD_COUNT)/place.def --level tile > $(HOLD_COUNT)/after.log
+	before=$$(sed -n 's/^PASS tile:hold: \([0-9]*\) hold buffers.*/\1/p' $(HOLD_COUNT)/before.log); \
+	after=$$(sed -n 's/^PASS tile:hold: \([0-9]*\) hold buffers.*/\1/p' $(HOLD_COUNT)/after.log); \
+	if [ -z "$$before" ] || [ -z "$$after" ]; then echo "Hold count: no hold line in $(HOLD_COUNT)"; exit 1; fi; \
+	if [ "$$after" -ne $$((before + 2)) ]; then echo "Hold count: $$before hold buffers became $$after with two delay cells added"; exit 1; fi; \
+	echo "Hold count: $$before hold buffers became $$after with two delay cells added"
+
 # Placed netlist against the RTL
 $(TILE)/equiv/passed: $(TILE)/synth.v $(TILE)/place.odb $(TILE)/equiv.inputs
 	mkdir -p $(TILE)/equiv && rm -f $@
@@ -166,7 +184,7 @@ TILE_VIEWS := $(TILE)/vrs_tile.lef $(foreach corner,SS TT FF,$(TILE)/vrs_tile_$(
   $(TILE)/vrs_tile_tbuf_pins.txt $(TILE)/final.v
 
 .PHONY: vrs_tile vrs_tile-synth vrs_tile-floorplan vrs_tile-place vrs_tile-cts vrs_tile-route vrs_tile-eco
-.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-equiv
+.PHONY: vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-check-hold-count vrs_tile-equiv
 .PHONY: vrs_tile-signoff vrs_tile-estimate clean-vrs_tile
 vrs_tile: vrs_tile-place vrs_tile-finish vrs_tile-views vrs_tile-report vrs_tile-check
 vrs_tile-synth: $(TILE)/synth.v
@@ -212,7 +230,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check ci-function ci-early
-ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened proof-entry-copies proof-entry-copies-weakened proof-credit-count proof-credit-count-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-equiv ci-early huchen_vrs-check
+ci: model-check ci-function gate-mutants proof-writeback proof-writeback-weakened proof-fetch-reset proof-fetch-reset-weakened proof-entry-copies proof-entry-copies-weakened proof-credit-count proof-credit-count-weakened vrs_tile-place vrs_tile-check vrs_tile-check-spare-fault vrs_tile-check-start-fault vrs_tile-check-hold-count vrs_tile-equiv ci-early huchen_vrs-check
 	@echo "ci: all steps passed"
 
 # Rerun the model's self-test and see that the committed cases are its own

@@ -13,6 +13,7 @@ from netlist import Unreadable
 SLVT_LIMIT = 35.0
 HOLD_LIMIT = 8.0
 SPECIAL = ("TAPCELL", "FILLER", "DECAP")
+DELAY_CELLS = ("HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67")
 
 
 def kit_lefs():
@@ -83,7 +84,8 @@ def main():
         cell_area += area
         if master.endswith("_ASAP7_75t_SL"):
             slvt += 1
-        if name.startswith(arguments.hold_prefix):
+        # Count a cell once, whether its name or its master marks it
+        if name.startswith(arguments.hold_prefix) or master.startswith(DELAY_CELLS):
             hold_count += 1
             hold_area += area
         if name.startswith("spare_"):
@@ -123,7 +125,7 @@ def main():
     print(f"{'PASS' if ok else 'FAIL'} {level}:slvt: {slvt} of {cells} cells SLVT, {slvt_share:.1f}%, at most {SLVT_LIMIT:.0f}%")
     failures += not ok
     ok = hold_share < HOLD_LIMIT
-    print(f"{'PASS' if ok else 'FAIL'} {level}:hold: {hold_count} hold buffers ({arguments.hold_prefix}*), "
+    print(f"{'PASS' if ok else 'FAIL'} {level}:hold: {hold_count} hold buffers ({arguments.hold_prefix}* or delay cells), "
           f"{hold_area:.1f} um2, {hold_share:.1f}% of cell area, under {HOLD_LIMIT:.0f}%")
     failures += not ok
     print(f"INFO {level}:spares: {spare_count} spare cells, {spare_area:.1f} um2, "

@@ -52,7 +52,7 @@ proc delay_tile_pin {pin need} {
   if {$inst eq ""} {
     unset_dont_use $::hold_cells
     set inst [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -load_pins [get_pins $pin] \
-      -buffer_name flat_hold -net_name flat_hold]
+      -buffer_name hold_flat -net_name hold_flat]
     set_dont_use $::hold_cells
     set inst [get_cells [$inst getName]]
     set original HB1xp67_ASAP7_75t_SL
