@@ -144,11 +144,7 @@ vrs_tile-check-spare-fault: $(TILE)/place.odb
 START_FAULT := $(TILE)/start_fault
 vrs_tile-check-start-fault: $(TILE)/place.odb
 	mkdir -p $(START_FAULT)
-	awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( 74790 74790 ) ;"; next } \
-	  /^ROW / { rows++; $$8 = 1345; site = $$3; x = $$4; y = $$5; orient = $$6; print; next } \
-	  rows && !grown { for (; rows < 269; rows++) { y += 270; orient = orient == "N" ? "FS" : "N"; \
-	    printf "ROW ROW_%d %s %d %d %s DO 1345 BY 1 STEP 54 0 ;\n", rows, site, x, y, orient }; grown = 1 } \
-	  { print }' $(TILE)/floorplan.def > $(START_FAULT)/floorplan.def
+	python3 tests/cases/faults/widen_core.py $(TILE)/floorplan.def $(START_FAULT)/floorplan.def --rows 269 --sites 1345
 	if env CHECK_DEF=$(TILE)/place.def CHECK_START_DEF=$(START_FAULT)/floorplan.def $(OPENROAD) scripts/check_tile_floorplan.tcl > $(START_FAULT)/check.log 2>&1; then \
 	  echo "Start fault: the check passed the held core"; exit 1; fi
 	grep '^FAIL' $(START_FAULT)/check.log

@@ -43,7 +43,9 @@ Run                     What it checks
                         clocks.
 ``+test=reset_both``    Both resets together and overlapping.
 ``+test=registers``     Every register, strobes, errors, and counter events
-                        meeting reads and clears.
+                        meeting reads and clears, among them reads taken
+                        at the AXI edge where a clear of the counter, or
+                        of ``DROP_COUNT`` for ``STATUS``, acts.
 ``+test=cases``         The reference model's directed cases. From release
                         1.1 it also drives combine operations 5, 6 and 7
                         through the design at all 256 draw and region code
@@ -135,7 +137,9 @@ Step                Check
                     unknown start, in four-state simulation
 ``own-chains``      Chain count, lengths, balance and that every flop is on
                     a chain
-``own-cell-mix``    SLVT share and hold-buffer area of each level
+``own-cell-mix``    SLVT share and hold-buffer area of each level, a hold
+                    buffer being a cell named ``hold*``, as every stage
+                    that mends hold names its cells, or any delay cell
 ``own-ir``          The tile's and the top's drops against 0.6% and 1.8%
                     for both workloads
 ``own-flat``        Parasitics on every loaded net, setup and hold across
@@ -234,6 +238,12 @@ counts are those of that tile. You run them with these commands:
      - ``tile_spare_moved``
      - ``FAIL spares:places: farthest cell 39.7 um from its cluster's place,
        1 beyond 10 um {spare_fetch_1_kit0 39.7 um}, 0 not locked``
+   * - ``vrs_tile-check``
+     - Tile floorplan DEF whose core is widened to release 5.0's held core
+       of 269 rows of 1,345 sites
+     - ``tile_core_held``
+     - ``FAIL outline:start_utilization: 13802 cells of 2743.6 um2 in a
+       72.630 x 72.630 um core start at 52.01%, target 54%``
    * - ``huchen_vrs-check``
      - Placed top DEF with ``u_tile5`` moved 10 um east
      - ``top_tile_moved``
@@ -243,7 +253,13 @@ counts are those of that tile. You run them with these commands:
 ``make vrs_tile-check-spare-fault``, which CI runs, also damages a copy of
 the placed tile, moving one spare to the die's corner and renaming another
 out of its cluster, and requires both ``spares:count`` and
-``spares:places`` to fail. ``make proof-writeback-weakened``, also in CI,
+``spares:places`` to fail. ``make vrs_tile-check-start-fault``, also in CI,
+widens a copy of the tile's floorplan to release 5.0's held core and
+requires ``outline:start_utilization`` alone to fail. ``make
+vrs_tile-check-hold-count``, also in CI, adds two delay cells to a copy of
+the placed tile, one named as the top's flat ECO stage names its cells and
+one under another name, and requires the cell-mix check's hold count to rise
+by two. ``make proof-writeback-weakened``, also in CI,
 requires the return queue's proof to fail on a copy of ``vrs_writeback``
 whose ready rule is weakened (Logic without function).
 

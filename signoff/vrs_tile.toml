@@ -81,6 +81,13 @@ command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
 says = "FAIL spares:places"
 needs = ["build/vrs_tile/place.def"]
 
+[[fault]]
+name = "tile_core_held"
+build = "python3 tests/cases/faults/widen_core.py build/vrs_tile/floorplan.def build/vrs_tile/floorplan.def --rows 269 --sites 1345"
+command = "make -B -o build/vrs_tile/place.odb vrs_tile-check"
+says = "FAIL outline:start_utilization"
+needs = ["build/vrs_tile/floorplan.def"]
+
 # Finding R-14: tags dropped while one tag entry is still free
 [[fault]]
 name = "review_r14_tag_drop"
