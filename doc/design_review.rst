@@ -156,9 +156,9 @@ R-73 to R-77 from the review of release 4.2, which opened release 5.0.
        and 1 while the SDC and the tester expect 0 to 3, so group 0's edge
        comes 2.5 ns late and its chain takes the next bit.
      - High
-     - The counter is held at group 0 while ``scan_en`` is low, so every shift
-       starts with group 0. ``scan_en`` changes only with ``clk`` stopped
-       after a pulse of group 3.
+     - Every ``clk`` edge with ``scan_en`` low parks the counter at group 0,
+       so every shift that follows such an edge starts with group 0.
+       ``scan_en`` changes only with ``clk`` stopped after a pulse of group 3.
      - Assertion in ``vrs_clock_ctrl``; shift simulation on the final netlist
        with load, a two-edge capture and unload
 
@@ -259,11 +259,14 @@ numbering continues from the table above.
        (550 ps outside the tile).
      - Sign-off slack at both levels; flat timing
    * - R-22
-     - A late duplicate color for a slot that was freed and allocated again is
-       written to the new group, though the interface said it is dropped.
+     - A late duplicate color, accepted after its slot was freed and allocated
+       again, is written to the new group, though the interface said it is
+       dropped.
      - Low
-     - The interface states that such a color is written, which is why the
-       shader must be reset with the core.
+     - The interface states that such a color is written when the slot was
+       allocated again by the end of the cycle in which the color was
+       accepted, and dropped otherwise, which is why the shader must be reset
+       with the core.
      - Integration rule
    * - R-23
      - In ``test_mode`` the tiles reset at the third edge, not the next, since

@@ -484,12 +484,12 @@ input is taken at group 3's edge.
 
 To load or unload the chains:
 
-1. Stop ``clk``, then set ``test_mode`` and ``scan_en`` high and hold
-   ``axi_clk_en`` low.
+1. After at least one ``clk`` edge with ``scan_en`` low, stop ``clk``, then
+   set ``test_mode`` and ``scan_en`` high and hold ``axi_clk_en`` low.
 2. Run ``clk`` at 1.25 ns. The four group gates pulse in turn, one core cycle
    apart, so each group shifts once every four core cycles at 200 MHz. The
-   first edge pulses group 0, because the phase counter is held at group 0
-   while ``scan_en`` is low.
+   first edge pulses group 0, because every ``clk`` edge with ``scan_en`` low
+   parks the phase counter there (Interface, section Scan).
 3. Drive each chain's input, and sample its output, against the clock of its
    group in the table. Sample an output just before its group's edge, and
    change an input after that edge and hold it for four core cycles.

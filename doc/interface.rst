@@ -106,17 +106,19 @@ Bits              Field
 
 A descriptor is accepted in a cycle where ``desc_valid`` and ``desc_ready`` are
 both high. ``desc_ready`` comes from a flop. It is low while the core is in
-reset, while ``CONTROL.ENABLE`` is 0, and while the two-entry input buffer is
-full. At full rate one descriptor is accepted every eight cycles. A
-descriptor accepted in cycle ``t`` is combined with the operation that
-``COMBINE`` holds in cycle ``t+1``. A write of ``COMBINE``, or an AXI reset,
-that takes effect at edge ``t+1`` or earlier applies to it, and one at edge
-``t+2`` or later does not.
+reset and while the two-entry input buffer is full, and otherwise follows
+``CONTROL.ENABLE`` one core cycle late. At full rate one descriptor is accepted
+every eight cycles. A descriptor accepted in cycle ``t`` is combined with the
+operation that ``COMBINE`` holds in cycle ``t+1``. A write of ``COMBINE``, or
+an AXI reset, that takes effect at edge ``t+1`` or earlier applies to it, and
+one at edge ``t+2`` or later does not.
 
 Each descriptor is expanded into its 64 blocks. Tile ``n`` receives blocks
 ``n + 8*row`` for row 0 to 7 in that order, and the descriptors in the order
-accepted. The dealer keeps up to four descriptors, so a tile can run up to three
-descriptors ahead of the slowest tile before it waits.
+accepted. The dealer keeps up to four descriptors, and a tile holds up to 12
+blocks (eight commands in its FIFO and four in its stages and request buffer).
+A tile can therefore be sent blocks of up to five descriptors beyond the one
+from which the slowest tile is issuing before it waits.
 
 Shade requests
 --------------
@@ -138,8 +140,11 @@ Bits         Field
 The request port is valid/ready. ``shd<n>_req_valid`` and ``shd<n>_req_data``
 come from flops, and once valid they hold until ``shd<n>_req_ready`` is high.
 A tile issues at most one request per cycle. It allocates the lowest free slot
-of its group table. The table has ``GROUP_ENTRIES + 3`` entries (81 at the
-chosen 78), so slots run from 0 to ``GROUP_ENTRIES + 2``.
+of its group table in the cycle in which the request enters the tile's
+two-entry output buffer. That is the cycle before the request first shows, or,
+while the request ahead of it waits at the port, a cycle no earlier than the
+one in which that request first showed. The table has ``GROUP_ENTRIES + 3``
+entries (81 at the chosen 78), so slots run from 0 to ``GROUP_ENTRIES + 2``.
 
 Returns
 -------
@@ -157,14 +162,18 @@ design's own, and the shader only has to follow it.
 Accepted colors leave the queue in arrival order, lane 0 before lane 1 of one
 cycle. In each cycle the queue drains either its head color, or its two oldest
 colors as one write when their slots differ and both slots belong to one block.
-A color whose slot is not allocated when it drains, or lies beyond the table, is
-dropped. It makes no write, takes no write credit, counts in ``DROP_COUNT`` and
-sets ``STATUS.DROPPED``. A slot is freed when its color drains, and can be
-allocated again from the next cycle. Of two colors for one slot that drain
-together, the younger is dropped. A later color for a freed slot is dropped if
-the slot has not been allocated again before that color drains, and is
-otherwise written as the color of the new group, which is why the shader must be
-reset with the core (see Integration rules).
+A color accepted in cycle R drains, written or dropped, in cycle R+2 at the
+earliest, and its write follows in the next cycle.
+
+A color accepted in cycle R is written when its slot was allocated at the end
+of cycle R and no other color for that slot has been written since. Otherwise,
+or when its slot lies beyond the table, it is dropped. A dropped color makes no
+write, takes no write credit, counts in ``DROP_COUNT`` and sets
+``STATUS.DROPPED``. A slot is freed when its color drains, and can be allocated
+again from the next cycle. A later color for a freed slot is written as the
+color of the new group only when the slot was allocated again by the end of the
+cycle in which that color was accepted, which is why the shader must be reset
+with the core (see Integration rules).
 
 Tile-buffer writes
 ------------------
@@ -186,7 +195,8 @@ change the address and data with ``tbuf<n>_wr_valid`` low.
 
 The tile spends one write credit on each write. It starts with
 ``WRITE_CREDITS`` (8) after reset, and each cycle in which
-``tbuf<n>_wr_credit`` is high returns one. The tile buffer may return a credit
+``tbuf<n>_wr_credit`` is high returns one. A credit returned in cycle ``t`` can
+be spent by a drain in cycle ``t+1``. The tile buffer may return a credit
 from the cycle after its write, and must never hold back more than
 ``WRITE_CREDITS``. A tile writes one block per cycle as long as every credit
 returns within four cycles of its write. With no credit left the return queue
@@ -226,11 +236,11 @@ in one cycle                                               R+4
 
 A tile issues one request per cycle, for blocks of any number of groups, as
 long as the shader is ready, block commands are waiting and each color returns
-within ``GROUP_ENTRIES`` cycles of its request. The round trip counts from the
-cycle in which the request is taken to the cycle in which its color is taken,
-cycles in which the color waits for ``shd<n>_ret_ready`` included. The dealer
-keeps at most four descriptors, so a tile whose blocks have fewer groups than
-the other tiles' runs out of commands and waits for them. A block with ``k`` groups takes
+in fewer than ``GROUP_ENTRIES`` cycles. The round trip counts from the cycle in
+which the request is taken to the cycle in which its color is taken, cycles in
+which the color waits for ``shd<n>_ret_ready`` included. A tile whose blocks
+have fewer groups than the other tiles' can reach the run-ahead limit given
+under Descriptor, and then waits for them. A block with ``k`` groups takes
 ``k`` cycles in the issue stage, and the next block's first request follows its
 last in the next cycle. With single-group blocks that is one block, or 16
 pixels, per tile per cycle.
@@ -275,10 +285,10 @@ An AXI reset (``axi_rst_n`` low for at least 8 AXI cycles with
 ``axi_clk_en`` toggling) clears ``CONTROL`` and ``COMBINE``. It reaches the AXI
 registers at the third AXI edge after ``axi_rst_n`` falls. From then on the AXI
 readies and valids are low until it ends. The core goes on with the reset
-values: ``desc_ready`` falls because ``CONTROL.ENABLE`` is 0, and work already
-accepted completes with the operation it was accepted with. A write accepted
-before the reset reaches the registers takes effect. The AXI readies rise at
-most 4 AXI cycles after ``axi_rst_n`` rises.
+values: ``desc_ready`` falls one core cycle after ``CONTROL.ENABLE``, and work
+already accepted completes with the operation it was accepted with. A write
+accepted before the reset reaches the registers takes effect. The AXI readies
+rise at most 4 AXI cycles after ``axi_rst_n`` rises.
 
 In ``test_mode`` the synchronisers are bypassed, so ``rst_n`` reaches the top's
 logic at the next edge and the tiles through their two reset registers, and
@@ -321,7 +331,8 @@ gives ``SLVERR`` too, and all others give ``OKAY``.
 Address    Name             Access  Fields
 =========  ===============  ======  ===========================================
 0x000      CONTROL          RW      ``[0]`` ENABLE, reset 0. Descriptors are
-                                    accepted only while it is 1.
+                                    accepted only while it is 1, and in the
+                                    core cycle after it falls.
 0x004      COMBINE          RW      ``[2:0]`` OP, reset 0 (passthrough).
                                     From release 2.1 a write with
                                     ``WSTRB[0]`` set and OP 6 or 7 is
@@ -371,8 +382,8 @@ Requests meeting on one register
   taking the color whose mask holds it.
 - A slot freed and allocated in one cycle: the freed slot is not allocated in
   that cycle; the next lowest free slot is.
-- A return whose slot is not allocated or is beyond the table: dropped and
-  counted as above.
+- A color accepted in the cycle in which its slot is allocated or freed: it
+  finds the slot as it stands at the end of that cycle (see Returns).
 
 Scan
 ----
@@ -392,11 +403,13 @@ In shift mode (``test_mode`` and ``scan_en`` high, ``clk`` at 1.25 ns) the
 chains shift in four groups. Group ``g`` holds tiles ``2g`` and ``2g+1``; group
 0 also holds the top's flops. The groups pulse in turn, one core cycle apart,
 so each group shifts once every four core cycles (200 MHz). The first core cycle
-after ``scan_en`` rises pulses group 0, the next group 1, and so on. While
-``scan_en`` is low the phase counter is held at group 0, so every load starts
-with group 0 whatever came before. ``scan_en`` should change only while
-``clk`` is stopped after a pulse of group 3. In capture (``test_mode`` high,
-``scan_en`` low) every group is clocked on every core edge.
+after ``scan_en`` rises pulses group 0, the next group 1, and so on. This holds
+from the first ``clk`` edge with ``scan_en`` low, because the phase counter has
+no reset and is held at group 0 while ``scan_en`` is low. A load started after
+power-up with no such edge begins with an unknown group. ``scan_en`` should
+change only while ``clk`` is stopped after a pulse of group 3. In capture
+(``test_mode`` high, ``scan_en`` low) every group is clocked on every core
+edge.
 
 Ports
 -----
@@ -460,7 +473,9 @@ without the index, and these toward the top:
 Port               Dir   Width  Use
 =================  ====  =====  ==========================================
 ``clk``            in    1      its group's clock
-``rst_n``          in    1      synchronous reset from the top's tree
+``rst_n``          in    1      synchronous reset from the top's tree.
+                                Block commands are taken from the second
+                                cycle in which it is high.
 ``test_mode``      in    1
 ``scan_en``        in    1
 ``scan_in``        in    4

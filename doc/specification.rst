@@ -231,9 +231,10 @@ shift      1, 1                  ``clk`` 1.25 ns; ``shift_clk0`` to
 Shift group ``g`` holds tiles ``2g`` and ``2g+1``. The top's flops, the AXI
 domain included, shift with group 0, and the AXI gate's shift clock carries
 the ``shift_clk`` prefix too. The phase counter in ``vrs_clock_ctrl`` runs on
-ungated ``clk`` and enables one group gate per core cycle. It is held at group
-0 while ``scan_en`` is low, so every load starts with group 0. Functional clock
-gates inside the units take ``scan_en`` on their test enable.
+ungated ``clk`` and enables one group gate per core cycle. It has no reset,
+and every ``clk`` edge with ``scan_en`` low parks it at group 0, so every load
+that follows such an edge starts with group 0. Functional clock gates inside
+the units take ``scan_en`` on their test enable.
 
 Setup is signed off at SS and hold at SS and FF, with 30 ps setup and 10 ps
 hold uncertainty and 5% derates on cells and nets.
