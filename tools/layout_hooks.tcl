@@ -16,3 +16,10 @@ proc tree_latency_options {} {
 proc route_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Have placement and repairs price the power of a test of the ports, and
+# place registers with the clock pins that they share
+proc price_test_power {vcd scope} {
+  set_power_test -input_vcd $vcd -scope $scope
+  set_opt_config -area_per_power 1
+}
