@@ -63,22 +63,22 @@ $(TILE)/synth.v: $(TILE)/synth.inputs
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.inputs
 	$(call layout,flow/tile/floorplan.tcl) 2>&1 | tee $(TILE)/floorplan.log
 
-$(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE)/place.inputs
-	$(call layout,flow/tile/place.tcl) 2>&1 | tee $(TILE)/place.log
+$(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE)/place.inputs $(WORKLOAD_VCD)
+	env WORKLOAD_VCD=$(WORKLOAD_VCD) $(call layout,flow/tile/place.tcl) 2>&1 | tee $(TILE)/place.log
 
-$(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/cts.inputs
-	$(call layout,flow/tile/clock.tcl) 2>&1 | tee $(TILE)/cts.log
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/cts.inputs $(WORKLOAD_VCD)
+	env WORKLOAD_VCD=$(WORKLOAD_VCD) $(call layout,flow/tile/clock.tcl) 2>&1 | tee $(TILE)/cts.log
 
-$(TILE)/route.odb $(TILE)/route.def &: $(TILE)/cts.odb $(TILE)/route.inputs
-	$(call layout,flow/tile/route.tcl) 2>&1 | tee $(TILE)/route.log
+$(TILE)/route.odb $(TILE)/route.def &: $(TILE)/cts.odb $(TILE)/route.inputs $(WORKLOAD_VCD)
+	env WORKLOAD_VCD=$(WORKLOAD_VCD) $(call layout,flow/tile/route.tcl) 2>&1 | tee $(TILE)/route.log
 
 $(TILE)/%.spef: $(TILE)/%.odb $(TILE)/extract.inputs
 	env STAGE=$* $(call layout,flow/tile/extract.tcl) 2>&1 | tee $(TILE)/$*_extract.log
 
 # ECO round on the routed database; it saves the final stage, rerouted only
 # where the routed timing or ECO_EDITS asks for it
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/route.odb $(TILE)/route.spef $(TILE)/eco.inputs
-	$(call layout,flow/tile/eco.tcl) 2>&1 | tee $(TILE)/eco.log
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/route.odb $(TILE)/route.spef $(TILE)/eco.inputs $(WORKLOAD_VCD)
+	env WORKLOAD_VCD=$(WORKLOAD_VCD) $(call layout,flow/tile/eco.tcl) 2>&1 | tee $(TILE)/eco.log
 
 # GDS from the final DEF and the kit's cell layouts, streamed by KLayout with
 # a copy of the platform's technology whose LEF paths count from the DEF's

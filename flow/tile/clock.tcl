@@ -5,6 +5,9 @@ set start [clock seconds]
 set corners $hold_corners
 open_stage $build/place.odb $flow_sdc
 
+# Price the peak workload's power in repair
+price_test_power $::env(WORKLOAD_VCD) $workload_scope
+
 # Estimate the tree's wires on M5, where it is routed, in place of the
 # platform's clock value, which is over twice M5's resistance
 set_wire_rc -clock -layer M5

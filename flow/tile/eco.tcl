@@ -4,6 +4,10 @@ source flow/tile/setup.tcl
 set start [clock seconds]
 set corners $hold_corners
 open_stage $build/route.odb $flow_sdc
+
+# Price the peak workload's power in repair
+price_test_power $::env(WORKLOAD_VCD) $workload_scope
+
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]

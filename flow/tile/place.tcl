@@ -4,6 +4,9 @@ source flow/tile/setup.tcl
 set start [clock seconds]
 open_stage $build/floorplan.odb $flow_sdc
 
+# Price the peak workload's power in placement and repair
+price_test_power $::env(WORKLOAD_VCD) $workload_scope
+
 # Place once to learn where the flops lie, then stitch the chains by location
 global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_chain_limit

@@ -59,6 +59,12 @@ foreach tag {R L SL} {
 set place_density 0.62
 set band_density 0.45
 
+# Power: placement and repair price the peak workload on the RTL as tile 0's
+# ports see it, and keep the registers of one clock gate together. Placed by
+# timing and area alone, the tile at 54% took 0.09 mW over its power goal,
+# most of it in the leaves of the clock tree.
+set workload_scope huchen_vrs_tb/dut/u_tile0
+
 # Spare clusters beside the units whose control is most likely to change:
 # name, place and kits of 17 gates
 set spare_clusters {
