@@ -102,7 +102,7 @@ reason = "test_mode bypasses the reset synchronisers, so each reset acts at the 
 [power]
 mode = "shift"
 workload = "test=shift_power"
-macro_mw.vrs_tile = 5.082
+macro_mw.vrs_tile = 5.145
 
 # Release 5.0: shift power no higher than release 3.0's goal, counted the
 # same way with each tile at 5.22 mW

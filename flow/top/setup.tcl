@@ -120,16 +120,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_wire_layer M5
 set clock_skew 10
 
-# Build the top's own registers 3 ps after the tree's balance at FF. At
+# Build the top's own registers 3 ps before the tree's balance at FF. At
 # 1.0 GHz every port class keeps over 20 ps of setup, and what binds is hold
 # at the tiles' tag inputs, which the top's repair counts from the mean
 # arrival of the top's own registers through the tile's view. The builder
 # does not build a lag as asked, so the value is the one whose tree needed
-# the fewest hold cells at the tags on the first routed build (Specification,
-# section Timing): -6, +3, +6 and +10 ps took 1,221, 135, 340 and 1,493, and
-# 0 ps missed flat setup at a scan output. The flat ECO stage answers what
-# the tree leaves.
-set top_register_lag 3
+# the fewest hold cells on the first routed build with the tile at 54%
+# (Specification, section Timing): -6, -3, 0 and +3 ps took 1,119, 752,
+# 2,021 and 1,105, and -6 and +3 ps missed flat setup by 1.9 and 8.0 ps. The
+# flat ECO stage answers what the tree leaves.
+set top_register_lag -3
 
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
 # a share of the top's cells. The setup margin covers the spread between the
