@@ -127,8 +127,8 @@ set clock_skew 10
 # does not build a lag as asked, so the value is the one whose tree needed
 # the fewest hold cells on the first routed build with the tile at 54%
 # (Specification, section Timing): -6, -3, 0 and +3 ps took 1,119, 752,
-# 2,021 and 1,105, and -6 and +3 ps missed flat setup by 1.9 and 8.0 ps. The
-# flat ECO stage answers what the tree leaves.
+# 2,021 and 1,105, and all but -3 ps missed flat setup, by 1.9, 3.2 and
+# 8.0 ps. The flat ECO stage answers what the tree leaves.
 set top_register_lag -3
 
 # Repair behind the tree: setup and hold margins and the cap on hold buffers,
