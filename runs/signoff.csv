@@ -11,19 +11,19 @@ huchen_vrs,bench_requests_per_cycle_tile5,1
 huchen_vrs,bench_requests_per_cycle_tile6,1
 huchen_vrs,bench_requests_per_cycle_tile7,1
 huchen_vrs,bench_tag_to_request_cycles,4
-huchen_vrs,cell_area_um2,1718.46
-huchen_vrs,core_area_um2,56995.2
-huchen_vrs,die_area_um2,56995.2
+huchen_vrs,cell_area_um2,1733.45
+huchen_vrs,core_area_um2,55213.6
+huchen_vrs,die_area_um2,55213.6
 huchen_vrs,excepted_endpoints,1576
 huchen_vrs,exceptions,9
-huchen_vrs,hold_slack_ns,0.008053
+huchen_vrs,hold_slack_ns,0.005889
 huchen_vrs,max_delays_ns,2.25
 huchen_vrs,period_ns,1
-huchen_vrs,power_mw,60.908
-huchen_vrs,setup_slack_ns,0.037064
-huchen_vrs,synth_cells,3805
+huchen_vrs,power_mw,60.2326
+huchen_vrs,setup_slack_ns,0.028924
+huchen_vrs,synth_cells,3728
 huchen_vrs,timed_endpoints,29696
-huchen_vrs,wire_length_um,181667
+huchen_vrs,wire_length_um,180264
 huchen_vrs_eco,bench_color_to_write_cycles,3
 huchen_vrs_eco,bench_pixels_per_cycle,128
 huchen_vrs_eco,bench_requests_per_cycle,1
@@ -61,10 +61,10 @@ huchen_vrs_shift,bench_requests_per_cycle_tile5,1
 huchen_vrs_shift,bench_requests_per_cycle_tile6,1
 huchen_vrs_shift,bench_requests_per_cycle_tile7,1
 huchen_vrs_shift,bench_tag_to_request_cycles,4
-huchen_vrs_shift,cell_area_um2,1718.46
-huchen_vrs_shift,core_area_um2,56995.2
-huchen_vrs_shift,die_area_um2,56995.2
-huchen_vrs_shift,power_mw,42.1007
+huchen_vrs_shift,cell_area_um2,1733.45
+huchen_vrs_shift,core_area_um2,55213.6
+huchen_vrs_shift,die_area_um2,55213.6
+huchen_vrs_shift,power_mw,42.5969
 vrs_tile,bench_color_to_write_cycles,3
 vrs_tile,bench_pixels_per_cycle,128
 vrs_tile,bench_requests_per_cycle,1
@@ -77,19 +77,19 @@ vrs_tile,bench_requests_per_cycle_tile5,1
 vrs_tile,bench_requests_per_cycle_tile6,1
 vrs_tile,bench_requests_per_cycle_tile7,1
 vrs_tile,bench_tag_to_request_cycles,4
-vrs_tile,cell_area_um2,3155.29
-vrs_tile,core_area_um2,5275.12
-vrs_tile,die_area_um2,5593.54
+vrs_tile,cell_area_um2,3133.04
+vrs_tile,core_area_um2,5080.84
+vrs_tile,die_area_um2,5393.43
 vrs_tile,excepted_endpoints,0
 vrs_tile,exceptions,6
-vrs_tile,hold_slack_ns,0.007205
+vrs_tile,hold_slack_ns,0.005611
 vrs_tile,period_ns,1
-vrs_tile,power_mw,6.66735
-vrs_tile,setup_slack_ns,0.032445
+vrs_tile,power_mw,6.59274
+vrs_tile,setup_slack_ns,0.042663
 vrs_tile,synth_cells,13802
 vrs_tile,timed_endpoints,30255
-vrs_tile,wire_length_um,140608
-vrs_tile_shift,cell_area_um2,3155.29
-vrs_tile_shift,core_area_um2,5275.12
-vrs_tile_shift,die_area_um2,5593.54
-vrs_tile_shift,power_mw,5.08155
+vrs_tile,wire_length_um,145129
+vrs_tile_shift,cell_area_um2,3133.04
+vrs_tile_shift,core_area_um2,5080.84
+vrs_tile_shift,die_area_um2,5393.43
+vrs_tile_shift,power_mw,5.14454
