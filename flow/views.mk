@@ -200,7 +200,8 @@ views-check: $(VIEWS_CHECK_FILES)
 VIEWS_BASE ?= build/views
 VIEWS_UNCHANGED ?=
 views-compare:
-	python3 flow/views/compare.py --base $(VIEWS_BASE) --views $(VIEWS) $(foreach level,$(VIEWS_UNCHANGED),--unchanged $(level))
+	python3 flow/views/compare.py --base $(VIEWS_BASE) --views $(VIEWS) $(foreach level,$(VIEWS_UNCHANGED),--unchanged $(level)) \
+	  $(if $(VIEWS_OUTLINE_CHANGED),--outline-changed)
 
 clean-views:
 	rm -rf $(VIEWS) $(VIEWS_WORK)

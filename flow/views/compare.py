@@ -17,6 +17,10 @@ def lef_pins(path, design):
     macro = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}", text, re.M | re.S)
     if not macro:
         sys.exit(f"compare: {path} has no macro {design}")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", macro.group(1), re.M)
+    if not size:
+        sys.exit(f"compare: {path}: macro {design} has no size")
+    width, height = float(size.group(1)), float(size.group(2))
     pins = {}
     for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", macro.group(1), re.M | re.S):
         direction = re.search(r"DIRECTION (\w+)", body)
@@ -38,10 +42,29 @@ def lef_pins(path, design):
         if not shapes:
             sys.exit(f"compare: {path}: pin {name} has no shape")
         pins[name] = {"direction": direction.group(1) if direction else "none",
-                      "use": use.group(1) if use else "SIGNAL", "shapes": sorted(shapes)}
+                      "use": use.group(1) if use else "SIGNAL", "shapes": sorted(shapes),
+                      "layers": sorted((layer, kind, edge(values, width, height)) for layer, kind, values in shapes)}
     if not pins:
         sys.exit(f"compare: {path} has no pins")
     return pins
+
+
+# Edge of the macro that a rectangle touches, or inside
+def edge(values, width, height):
+    if len(values) != 4:
+        return "inside"
+    left, bottom, right, top = values
+    if abs(top - height) < 1e-3 and abs(bottom) < 1e-3:
+        return "across"
+    if abs(top - height) < 1e-3:
+        return "north"
+    if abs(bottom) < 1e-3:
+        return "south"
+    if abs(left) < 1e-3:
+        return "west"
+    if abs(right - width) < 1e-3:
+        return "east"
+    return "inside"
 
 
 def count(number, noun):
@@ -53,10 +76,11 @@ def describe(shapes):
     return text + (f"; and {len(shapes) - 3} more" if len(shapes) > 3 else "")
 
 
-def compare_lef(base, views, design, differences):
+def compare_lef(base, views, design, differences, moved):
     paths = [folder / design / "lef" / f"{design}.lef" for folder in (base, views)]
     old, new = (lef_pins(path, design) for path in paths)
-    print(f"compare: {design} LEF pins, names, directions, layers and shapes: {len(old)} in {paths[0]}, "
+    what = "layers and edges" if moved else "layers and shapes"
+    print(f"compare: {design} LEF pins, names, directions, {what}: {len(old)} in {paths[0]}, "
           f"{len(new)} in {paths[1]}")
     found = []
     for name in sorted(set(old) | set(new)):
@@ -68,19 +92,46 @@ def compare_lef(base, views, design, differences):
             for key in ("direction", "use"):
                 if old[name][key] != new[name][key]:
                     found.append(f"{design} LEF: pin {name} {key} {old[name][key]} against {new[name][key]}")
-            if old[name]["shapes"] != new[name]["shapes"]:
+            # A supply pin's straps follow the outline, so only their layers count
+            supply = old[name]["use"] in ("POWER", "GROUND")
+            if moved and supply and sorted(set(old[name]["layers"])) != sorted(set(new[name]["layers"])):
+                found.append(f"{design} LEF: supply pin {name} layers {sorted(set(old[name]['layers']))} against "
+                             f"{sorted(set(new[name]['layers']))}")
+            elif moved and supply:
+                print(f"compare: {design} LEF: supply pin {name}, {len(old[name]['layers'])} shapes against "
+                      f"{len(new[name]['layers'])} on {', '.join(sorted(set(layer for layer, _, _ in new[name]['layers'])))}")
+            elif moved and old[name]["layers"] != new[name]["layers"]:
+                found.append(f"{design} LEF: pin {name} layers and edges {old[name]['layers'][:3]} against "
+                             f"{new[name]['layers'][:3]}")
+            elif not moved and old[name]["shapes"] != new[name]["shapes"]:
                 found.append(f"{design} LEF: pin {name} shapes {describe(old[name]['shapes'])} against "
                              f"{describe(new[name]['shapes'])}")
     print(f"compare: {design} LEF pins: {count(len(found), 'pin')} {'differs' if len(found) == 1 else 'differ'}")
     differences += found
 
 
-def compare_lines(base, views, relative, differences):
+# Drop the named columns from lines split by the separator, the header
+# included, so that a moved outline leaves the order to compare
+def without_columns(lines, separator, names):
+    header = lines[0].lstrip("# ").split(separator)
+    missing = [name for name in names if name not in header]
+    if missing:
+        sys.exit(f"compare: no column {', '.join(missing)} in the header {lines[0]!r}")
+    keep = [index for index, name in enumerate(header) if name not in names]
+    return [separator.join(words[index] for index in keep if index < len(words))
+            for words in (line.lstrip("# ").split(separator) for line in lines)]
+
+
+def compare_lines(base, views, relative, differences, moved=None):
     paths = [folder / relative for folder in (base, views)]
     for path in paths:
         if not path.is_file():
             sys.exit(f"compare: {path} is missing")
     old, new = (path.read_text().splitlines() for path in paths)
+    if moved:
+        separator, names = moved
+        old, new = (without_columns(lines, separator, names) for lines in (old, new))
+        relative = f"{relative} without {', '.join(names)}"
     print(f"compare: {relative}, line by line: {len(old)} lines in {paths[0]}, {len(new)} in {paths[1]}")
     found = []
     for number in range(max(len(old), len(new))):
@@ -119,6 +170,8 @@ def main():
     parser.add_argument("--design", default="huchen_vrs")
     parser.add_argument("--tile", default="vrs_tile")
     parser.add_argument("--unchanged", action="append", default=[], help="a level whose views must be equal file by file")
+    parser.add_argument("--outline-changed", action="store_true",
+                        help="compare the pins' layers and edges and the pin orders without their places")
     args = parser.parse_args()
 
     base, views = Path(args.base), Path(args.views)
@@ -126,10 +179,13 @@ def main():
         if not folder.is_dir():
             sys.exit(f"compare: no views folder {folder}")
     differences = []
-    compare_lef(base, views, args.design, differences)
-    compare_lef(base, views, args.tile, differences)
-    compare_lines(base, views, Path(args.design) / f"{args.design}_tbuf_pins.csv", differences)
-    compare_lines(base, views, Path(args.tile) / f"{args.tile}_tbuf_pins.txt", differences)
+    moved = args.outline_changed
+    compare_lef(base, views, args.design, differences, moved)
+    compare_lef(base, views, args.tile, differences, moved)
+    compare_lines(base, views, Path(args.design) / f"{args.design}_tbuf_pins.csv", differences,
+                  (",", ["x_um", "y_um"]) if moved else None)
+    compare_lines(base, views, Path(args.tile) / f"{args.tile}_tbuf_pins.txt", differences,
+                  ("\t", ["centre_um"]) if moved else None)
     for level in args.unchanged:
         compare_files(base, views, level, differences)
 
@@ -140,7 +196,8 @@ def main():
     if differences:
         sys.exit(f"compare: FAIL, {count(len(differences), 'difference')} between {base} and {views}")
     same = "".join(f", and the same {level} views" for level in args.unchanged)
-    print(f"compare: PASS, {base} and {views} have the same pins at both levels and tile-buffer pin order{same}")
+    places = " but for their places" if moved else ""
+    print(f"compare: PASS, {base} and {views} have the same pins at both levels and tile-buffer pin order{places}{same}")
 
 
 if __name__ == "__main__":
