@@ -338,8 +338,8 @@ numbering continues from the table above.
        the flops alone take about 1,500 um2 of the 2,646 um2 that a 70 um tile
        holds at 54%.
      - Low
-     - The side is derived from the synthesized area with scan flops, 74.79 um
-       at 78 entries.
+     - The side is derived from the synthesized area with scan flops at 54%,
+       a 73.44 um die at 78 entries.
      - Floorplan log and the group-table record
    * - R-32
      - The return queue can write a first arrival into its fourth entry

@@ -283,6 +283,16 @@ the release 2.0 views with the tile's ``tbuf_wr_en[3]`` moved 0.5 um east, it
 failed with ``FAIL vrs_tile LEF: pin tbuf_wr_en[3] shapes M5 RECT 18.48 74.49
 18.504 74.79 against M5 RECT 18.98 74.49 19.004 74.79``.
 
+Release 5.1 moved every pin with the tile's outline, so against release 5.0
+you compare with ``VIEWS_OUTLINE_CHANGED=1``. The LEF pins must then keep
+their names, directions, uses, layers and edges, a supply pin its layers
+(its straps follow the die), and the two pin order files every column but
+the place. On a copy of release 5.1's views with ``tbuf_rd_data[0]`` of the
+tile moved from M3 to M5 and two lines of the tile's pin order swapped, it
+failed with ``FAIL vrs_tile LEF: pin tbuf_rd_data[0] layers and edges
+[('M3', 'RECT', 'north')] against [('M5', 'RECT', 'north')]`` and two
+order lines.
+
 ``VIEWS_UNCHANGED=vrs_tile`` also requires every file of the tile's views to
 be equal byte for byte, as release 2.1 requires of release 2.0's tile. Against
 2.0 views built before the spare list gained its ``use`` column, it failed
@@ -319,8 +329,8 @@ with release 2.0's clusters, kits and places.
 Placement and pins
 ------------------
 
-The top is a 2x4 array of tiles about an east-west spine, 328.81 um wide and
-173.34 um tall. Tiles 0 to 3 form the north row from west to east and tiles 4
+The top is a 2x4 array of tiles about an east-west spine, 323.57 um wide and
+170.64 um tall. Tiles 0 to 3 form the north row from west to east and tiles 4
 to 7 the south row. The shader ports of tiles 0, 1, 4 and 5 lie on the west
 edge and those of tiles 2, 3, 6 and 7 on the east edge. The descriptor,
 AXI4-Lite, scan and control ports are spread over the west edge between the
@@ -339,17 +349,17 @@ tile buffer's pins against this table.
 ====  =====  ================  ================  ==========================
 Tile  Edge   First pin x (um)  Last pin x (um)   Order from west to east
 ====  =====  ================  ================  ==========================
-0     north  7.281             80.469            the tile's order
-1     north  87.633            160.821           the tile's order
-2     north  167.985           241.173           the tile's order reversed
-3     north  248.337           321.525           the tile's order reversed
-4     south  7.281             80.469            the tile's order
-5     south  87.633            160.821           the tile's order
-6     south  167.985           241.173           the tile's order reversed
-7     south  248.337           321.525           the tile's order reversed
+0     north  7.245             79.137            the tile's order
+1     north  86.301            158.193           the tile's order
+2     north  165.411           237.303           the tile's order reversed
+3     north  244.467           316.359           the tile's order reversed
+4     south  7.245             79.137            the tile's order
+5     south  86.301            158.193           the tile's order
+6     south  165.411           237.303           the tile's order reversed
+7     south  244.467           316.359           the tile's order reversed
 ====  =====  ================  ================  ==========================
 
-The north pins are centred at y = 173.190 um and the south pins at
+The north pins are centred at y = 170.490 um and the south pins at
 y = 0.150 um, each 0.3 um long. The tile's order has 807 pins, which alternate
 between M3 and M5, starting on M3.
 
@@ -384,20 +394,20 @@ is 2.4% at the workload's own power. Of this, the tile takes 0.6% and the top
 1.8%, and the two add. Both limits hold for the functional peak workload and
 for shift with random scan data.
 
-Release 5.0 draws the power below at 1.0 ns, at TT with the workload's own
-activity (run record-5.0). Size the chip's grid and supply for 1.25 times the
+Release 5.1 draws the power below at 1.0 ns, at TT with the workload's own
+activity (run record-5.1). Size the chip's grid and supply for 1.25 times the
 functional figure, the limit's own factor. At a slower clock the dynamic
 part scales with the clock's rate.
 
 ================================  ==========  ==========  ============
 Figure                            Tile        Top's own   Block
 ================================  ==========  ==========  ============
-Functional peak workload          6.67 mW     7.57 mW     60.9 mW
-Shift, random scan data           5.08 mW     1.44 mW     42.1 mW
-Current at 0.7 V, functional      9.5 mA      10.8 mA     87.0 mA
-Current at 0.7 V, 1.25 times      11.9 mA     13.5 mA     108.8 mA
-Static drop, functional           0.52%       0.90%       1.42% summed
-Static drop, shift                0.14%       0.48%       0.62% summed
+Functional peak workload          6.59 mW     7.49 mW     60.2 mW
+Shift, random scan data           5.14 mW     1.44 mW     42.6 mW
+Current at 0.7 V, functional      9.4 mA      10.7 mA     86.0 mA
+Current at 0.7 V, 1.25 times      11.8 mA     13.4 mA     107.6 mA
+Static drop, functional           0.40%       0.74%       1.15% summed
+Static drop, shift                0.13%       0.52%       0.65% summed
 ================================  ==========  ==========  ============
 
 The block's shift figure counts each tile at its own shift power. The 1.1 GHz

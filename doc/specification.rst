@@ -245,8 +245,8 @@ Clock trees
 Each level builds its own tree from SLVT buffers, and the top's tree takes
 each tile's clock pin as a sink that carries the tile's latency of about
 150 ps at SS. Both trees are balanced to 10 ps. The top's own registers are
-built 3 ps after that balance at FF, which is the value whose tree needed
-the fewest hold cells at the tiles' tag inputs (section Release 5.0 below).
+built 3 ps before that balance at FF, the value whose tree needed the fewest
+hold cells and kept flat setup (section Release 5.1 below).
 A tile clocked late against the top's mean arrival, from which the top's
 constraints count the tile-buffer ports, needs a hold cell at the top on
 each of its 256 tag inputs, and one clocked early needs them on its outputs.
@@ -294,9 +294,11 @@ Timing
 group clocks. Releases 4.0 to 4.2 were a 1.1 GHz speed grade at 0.909 ns.
 Release 5.0 returns to the requirement's clock and keeps the grade's methods
 (flat timing with its ECO stage, the top's register lag, the tile's hold
-budget by input class), with every value derived again at 1.0 ns. The
-sections Release 4.1 and Release 4.2 below keep the grade's derivations,
-which no longer set the flow's values.
+budget by input class), with every value derived again at 1.0 ns. Release
+5.1 sizes the tile for 54% starting utilization, prices the tile's placement
+by power and derives the top's lag again. The sections Release 5.0, Release
+4.1 and Release 4.2 below keep the earlier derivations, which no longer set
+the flow's values where Release 5.1 gives another.
 
 Margins
 ~~~~~~~
@@ -392,6 +394,62 @@ descriptor and        470 ps,     counters' carry and the read data    internal,
 AXI4-Lite             1,070 ps    select keep their form.              +60.3 ps
                                                                        at ports
 ====================  ==========  ===================================  ===========
+
+Release 5.1
+~~~~~~~~~~~
+
+Release 5.1 sizes the tile's core for 54% starting utilization (section
+Floorplan). The tile's die shrinks from 74.79 um to 73.44 um and the top's
+from 328.81 um by 173.34 um to 323.57 um by 170.64 um, so every pin moves,
+while edges, layers and pin orders stay. The tile's clock tree is the part
+of its power that moves most between layouts, because the tree builder
+shapes it from the placement. On the new core, placed and repaired by
+timing and area alone, the tile built 226 tree buffers against release
+5.0's 186, sized its clock gates up to ``ICGx8DC`` and drew 0.15 mW more.
+The tile's placement and repairs therefore price the power of the peak
+workload, the RTL run's activity at tile 0's ports, and place the registers
+of one clock gate together (Release 5.1 record).
+
+==========================================  ============  ==============  =========
+Tile on the 54% core                        Tree buffers  Power, func /   Decision
+                                                          shift (mW)
+==========================================  ============  ==============  =========
+Timing and area alone                       226           6.818 / 5.180   Rejected
+Power priced in repair only                 226           6.774 / 5.147   Rejected
+Power priced in placement and repair        711           6.708 / 5.539   Rejected
+As the row above, registers of one gate     223           6.593 / 5.145   Kept
+placed together
+Power priced in repair, tree skew 20 ps     230           6.636 / 5.112   Rejected
+==========================================  ============  ==============  =========
+
+The tree of 711 buffers drives every clock gate's registers through leaf
+buffers, which toggle in every shift cycle, so shift power rose by 0.36 mW.
+The tree bounded to 20 ps came out with its registers spread by 16 ps, and
+the top then took 2,049 hold cells and missed flat setup, so both trees
+stay balanced to 10 ps. Options of the tree builder (cluster size and span,
+slew aim, leaf buffer, skew bound) were tried on release 5.0's and release
+5.1's placed tiles, judged by the flow's estimate alone. They gave 186 to
+828 buffers, and none built fewer than the builder's defaults on either
+placement, so none is used.
+
+The new tile's registers came 7 to 13 ps before the top's at FF with the
+top's registers 3 ps after the tree's balance, and the lag was derived again
+on the first routed builds.
+
+========  =========================  ===========  ===========
+Lag       Tiles' registers against   Top hold     Flat setup,
+          the top's at FF            cells        flow
+========  =========================  ===========  ===========
+-6 ps     +0.0 to +8.7 ps            1,119        +8.1 ps
+-3 ps     -6.7 to +4.6 ps            752          +25.5 ps
+0 ps      -2.6 to +5.2 ps            2,021        +6.8 ps
++3 ps     -13.4 to -6.6 ps           1,105        +2.0 ps
+========  =========================  ===========  ===========
+
+The top keeps -3 ps, the only lag that kept flat setup over 10 ps, and the
+flat ECO stage finds no tile input under 1 ps of flat hold. The hold budget
+by input class below was not measured again on release 5.1's layouts. The
+flat own check judges flat hold at every tile input instead.
 
 Release 5.0
 ~~~~~~~~~~~
@@ -627,17 +685,25 @@ move to SLVT, and the top's setup rises to +12.5 ps.
 Floorplan
 ---------
 
-The tile is square at 54% starting utilization. In R0 its tile-buffer pins run
-along the north edge on M3 and M5, in the hand-off pin order. The 807 pins need
-one M3 or M5 track in about four along a 75 um edge (M3 has a 36 nm and M5 a
-48 nm pitch). The tag capture and write flops sit in a band along that edge.
+The tile is square at 54% starting utilization. The floorplan stage sizes the
+core from the synthesized cells, every flop counted as its scan twin, and
+rounds its side up to whole rows. The 2,743.6 um2 of cells at 78 entries give
+264 rows, a 71.28 um core and, with a 1.08 um margin, a 73.44 um die
+(5,393.4 um2), which starts at 54.0%. The floorplan check measures the start
+on the floorplan itself and fails outside 53.5% to 54.5%. In R0 the tile's
+tile-buffer pins run along the north edge on M3 and M5, in the hand-off pin
+order. The 807 pins need one M3 or M5 track in about four along a 73 um edge
+(M3 has a 36 nm and M5 a 48 nm pitch). The tag capture and write flops sit in a band along that edge.
 The 131 shader pins sit on the west edge in its north half, and the block
 command, event, clock, reset and scan pins on the south edge, which faces the
 top's spine. The group table fills the middle, with compare and elect logic
 between it and the north band.
 
 The top is a 2x4 array about an east-west spine. Tiles 0 to 3 form the north
-row from west to east and tiles 4 to 7 the south row. Tiles 0 and 1 are placed
+row from west to east and tiles 4 to 7 the south row. The die follows from the
+tile: 4S+3c+2e wide and 2S+s+2e tall, with S the tile's side, gaps c of
+5.62 um that put the tile pitch on a 0.432 um grid, a spine s of 10.8 um and
+edge strips e of 6.48 um, which gives 323.57 um by 170.64 um (55,213.6 um2). Tiles 0 and 1 are placed
 R0, 2 and 3 MY, 4 and 5 MX, and 6 and 7 R180, so every tile-buffer edge lies on
 the die edge and every shader edge faces its die side. The spine, the gaps
 between tiles and the strips along the die edges are each at most 12 um wide.
@@ -787,6 +853,13 @@ repair and hold cells 0.08 mW. At the 1.1 GHz grade the goals were release
 8.3% over, mostly in SLVT port registers and hold cells that the grade's
 189 ps inside the tile for a tile-buffer path asked for (Release 4.2
 record).
+
+Release 5.1 keeps those goals. Its tile, on the 54% core with placement
+and repair priced by the workload's power, draws 6.593 mW and 5.145 mW in
+shift, and the block 60.23 mW, of which 7.49 mW is the top's own, and
+42.60 mW in shift (run record-5.1). Against release 5.0's tile, its clock
+tree and gates draw 1.784 mW against 1.763 mW and its hold buffers
+0.223 mW against 0.313 mW.
 
 Power grid
 ----------
