@@ -28,7 +28,7 @@ GROUPS = [
     ("writeback_bank", "vrs_writeback", "g_bank[*].u_clock_gate", "bank_write[p]"),
     ("dealer", "vrs_dealer", "gen_entry[*].u_clock_gate", "load"),
     ("desc_in", "vrs_desc_in", "gen_entry[*].u_clock_gate", "accepted && write_pointer == 1'(entry)"),
-    ("counters", "vrs_counters", "gen_counter[*].u_clock_gate", "!rst_n || clear[counter] || carry"),
+    ("counters", "vrs_counters", "gen_counter[*].u_clock_gate", "!rst_n || clear_now[counter] || carry"),
 ]
 FORCED = [("open", "1'b1"), ("closed", "1'b0")]
 MUTANTS = [(f"{group}_{state}", module, path, expression, value)
