@@ -133,7 +133,7 @@ vrs_tile-check-spare-fault: $(TILE)/place.odb
 	mkdir -p $(SPARE_FAULT) && cp $(TILE)/tbuf_pin_order.txt $(SPARE_FAULT)/
 	sed -e 's/^\( *- spare_fetch_1_kit0 [^ ]* + FIXED ( \)[0-9]* [0-9]*/\11080 1080/' \
 	  -e 's/spare_elect_1_kit0/spare_extra_1_kit0/g' $(TILE)/place.def > $(SPARE_FAULT)/place.def
-	if env CHECK_DEF=$(SPARE_FAULT)/place.def $(OPENROAD) scripts/check_tile_floorplan.tcl > $(SPARE_FAULT)/check.log 2>&1; then \
+	if env CHECK_DEF=$(SPARE_FAULT)/place.def CHECK_START_DEF=$(TILE)/floorplan.def $(OPENROAD) scripts/check_tile_floorplan.tcl > $(SPARE_FAULT)/check.log 2>&1; then \
 	  echo "Spare fault: the check passed a tile with a spare out of place"; exit 1; fi
 	grep '^FAIL spares' $(SPARE_FAULT)/check.log
 	test $$(grep -c '^FAIL spares:\(count\|places\)' $(SPARE_FAULT)/check.log) -eq 2

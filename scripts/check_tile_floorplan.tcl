@@ -69,6 +69,10 @@ set tech [ord::get_db_tech]
 # Measure the starting utilization on the floorplan in a database of its own:
 # every cell but taps and fill, with the flops already swapped for their scan
 # twins, over the core
+if {![file exists $start_def]} {
+  puts "FAIL outline:start_utilization: no floorplan DEF $start_def"
+  exit 1
+}
 set start_db [odb::dbDatabase_create]
 foreach file [kit_lef] {
   odb::read_lef $start_db $file
